@@ -287,7 +287,6 @@ module bdet_tb;
 
   task automatic load_case(input string name);
     string folder;
-    int    candidate;
     folder = {"tests/cases/", name, "/"};
     require_file({folder, "samples.hex"});
     require_file({folder, "writes.hex"});
@@ -312,6 +311,12 @@ module bdet_tb;
       fail($sformatf("case %s: expect_slots.hex or counts.hex disagrees with expect.hex", name));
     if (int'(status_mem[0]) != CANDIDATES || int'(status_mask_mem[0]) != CANDIDATES)
       fail($sformatf("case %s: status.hex or status_mask.hex does not hold %0d candidates", name, CANDIDATES));
+    index_case(name);
+    $display("CASE    %s: %0d samples, %0d writes, %0d packets", name, sample_count, write_count, packet_count);
+  endtask
+
+  task automatic index_case(input string name);
+    int candidate;
 
     // expected packets of each candidate, in model order
     for (int c = 0; c < CANDIDATES; c++) begin
@@ -331,8 +336,34 @@ module bdet_tb;
     for (int w = 0; w < write_count; w++)
       if (write_mem[2 + 3 * w][11:0] == REG_CAND_COMMAND)
         case_candidate[write_mem[3 + 3 * w][4:0]] = 1'b1;
+  endtask
 
-    $display("CASE    %s: %0d samples, %0d writes, %0d packets", name, sample_count, write_count, packet_count);
+  // Candidate c of the loaded case becomes candidate c + shift. The shift
+  // must keep the case's candidates in their order, because the claims of one
+  // slot are queued and ready packets are decoded in candidate order.
+  task automatic move_candidates(input string name, input int shift);
+    logic [31:0] status [CANDIDATES];
+    logic [31:0] mask   [CANDIDATES];
+    for (int c = 0; c < CANDIDATES; c++)
+      if (case_candidate[c] && c + shift >= CANDIDATES)
+        fail($sformatf("case %s: candidate %0d cannot move by %0d", name, c, shift));
+
+    for (int w = 0; w < write_count; w++)
+      if (write_address(w) == REG_CAND_COMMAND)
+        write_mem[3 + 3 * w][4:0] = write_mem[3 + 3 * w][4:0] + 5'(shift);
+    for (int p = 0; p < packet_count; p++)
+      expect_mem[1 + p * PACKET_WORDS][4:0] = expect_mem[1 + p * PACKET_WORDS][4:0] + 5'(shift);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      status[(c + shift) % CANDIDATES] = status_mem[1 + c];
+      mask[(c + shift) % CANDIDATES]   = status_mask_mem[1 + c];
+    end
+    for (int c = 0; c < CANDIDATES; c++) begin
+      status_mem[1 + c]      = status[c];
+      status_mask_mem[1 + c] = mask[c];
+    end
+
+    index_case(name);
+    $display("CASE    %s: candidates moved by %0d", name, shift);
   endtask
 
   function automatic int write_index(input int w);
@@ -1284,8 +1315,10 @@ module bdet_tb;
     $display("NOTE    real rate from sample %0d to the rewrite at sample %0d", settle, rewrite);
   endtask
 
-  // back_to_back: a long pkt_ready stall after the first packet
-  localparam longint STALL_LENGTH = 50000;
+  // back_to_back: a long pkt_ready stall after the first packet, then the
+  // case again on two other candidate indices with pkt_ready high
+  localparam longint STALL_LENGTH    = 50000;
+  localparam int     CANDIDATE_SHIFT = 3;
 
   task automatic run_back_to_back();
     load_case("back_to_back");
@@ -1300,6 +1333,13 @@ module bdet_tb;
     join
     check_start();
     check_done("back_to_back stall", $sformatf("pkt_ready low for %0d cycles after packet 1", STALL_LENGTH));
+
+    // Each candidate holds back its own next fragment 0, so a second pass on
+    // two other candidates checks two more of those holds.
+    start_up();
+    load_case("back_to_back");
+    move_candidates("back_to_back", CANDIDATE_SHIFT);
+    full_pass("back_to_back moved", RATE_FULL, 8'h00);
   endtask
 
   // pkt_backpressure: toggling, then high through a packet, then random
@@ -1988,9 +2028,141 @@ module bdet_tb;
     check_done("axi_order test mode", $sformatf("after core_rst_n read at AXI edge %0d and sample at edge %0d, 48 samples, slowest %0d edges",
                core_read_edges, core_sample_edges, slowest));
 
+    run_short_resets();
+
     // back to the functional mode through a normal reset
     start_up();
     check_reset_values("axi_order after test mode");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short core resets in test mode
+  // --------------------------------------------------------------------------
+
+  // A trial commits one candidate and sends short slots of one sample on
+  // every channel, so that its first fragment test ends about 2,400 core
+  // cycles later. core_clk and sample_clk come back to the same phase every
+  // 2,500 core cycles (8.47 ns x 2,500 = 25 ns x 847), so trials that start
+  // a multiple of that apart replay each other edge for edge.
+  localparam longint PHASE_REPEAT_CYCLES = 2500;
+  localparam int     TRIAL_SAMPLES       = 33;
+  localparam longint TRIAL_LIMIT         = 4000;
+  localparam longint TRIAL_READ_CYCLES   = 12;
+
+  // candidate 0, with fragment 0 on channel 0
+  localparam logic [31:0] TRIAL_SEED    = 32'h0000_5A30;
+  localparam logic [31:0] TRIAL_COMMAND = 32'h0000_0100;
+
+  // the counters that a trial moves before its first test ends
+  localparam int TRIAL_COUNTERS = 3;
+
+  function automatic logic [11:0] trial_counter_address(input int k);
+    case (k)
+      0:       return REG_SLOT_TIME;
+      1:       return REG_CLAIMS_QUEUED;
+      default: return REG_TESTS_DONE;
+    endcase
+  endfunction
+
+  function automatic string trial_counter_name(input int k);
+    case (k)
+      0:       return "SLOT_TIME";
+      1:       return "CLAIMS_QUEUED";
+      default: return "TESTS_DONE";
+    endcase
+  endfunction
+
+  // sample k of a trial, each one a slot of its own
+  function automatic logic [20:0] trial_word(input int k);
+    return {1'b1, 4'(k), 8'(5 * k), 8'(k)};
+  endfunction
+
+  // core_rst_n low from 1 ns after a core_clk edge to half a period later
+  task automatic short_core_reset();
+    #(DRIVE_NS);
+    core_rst_n = 1'b0;
+    #(core_period_ns / 2.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // With pulse_cycle >= 0, a pulse falls pulse_cycle cycles after the start
+  // and the counters are read back. Without one, the trial returns the cycle
+  // at which TESTS_DONE is first read nonzero and the cycle at which the read
+  // before it started.
+  task automatic short_reset_trial(input longint start, input int pulse_cycle,
+                                   output longint seen_cycle, output longint before_cycle);
+    logic [31:0] value;
+    longint      read_start;
+    seen_cycle   = -1;
+    before_cycle = -1;
+    while (core_cycles < start)
+      @(posedge core_clk);
+    short_core_reset();
+
+    reg_write(REG_CAND_COMMAND, TRIAL_COMMAND);
+    @(posedge sample_clk);
+    #(DRIVE_NS);
+    for (int k = 0; k < TRIAL_SAMPLES; k++)
+      offer_word(trial_word(k));
+
+    if (pulse_cycle < 0) begin
+      while (core_cycles - start <= TRIAL_LIMIT) begin
+        read_start = core_cycles - start;
+        reg_read(REG_TESTS_DONE, value);
+        if (value != 0) begin
+          seen_cycle = core_cycles - start;
+          break;
+        end
+        before_cycle = read_start;
+      end
+      return;
+    end
+
+    while (core_cycles < start + pulse_cycle)
+      @(posedge core_clk);
+    short_core_reset();
+    for (int k = 0; k < TRIAL_COUNTERS; k++) begin
+      reg_read(trial_counter_address(k), value);
+      if (value != 0)
+        error($sformatf("test mode: %s reads %0d after a core reset pulse at cycle %0d of a trial",
+                        trial_counter_name(k), value, pulse_cycle));
+    end
+  endtask
+
+  // With the synchronizers bypassed, a core_rst_n pulse between two edges
+  // must clear every core register. The pulses step one cycle at a time
+  // across the end of the first test, which lies after the start of the last
+  // read of TESTS_DONE that returned 0 and before the first that did not. A
+  // core reset leaves the staged candidate in the AXI slave.
+  task automatic run_short_resets();
+    longint start;
+    longint spacing;
+    longint seen_cycle;
+    longint before_cycle;
+    longint unused;
+    int     trials;
+    check_start();
+    reg_write(REG_CAND_SEED, TRIAL_SEED);
+    reg_write(REG_CAND_OFFSET, 32'h0);
+    reg_write(REG_CAND_FREQ, 32'h0);
+    reg_write(REG_CAND_RATE, 32'h0);
+
+    start = core_cycles + 16;
+    short_reset_trial(start, -1, seen_cycle, before_cycle);
+    if (seen_cycle < 0)
+      fail($sformatf("test mode: no fragment test ended within %0d cycles of a trial start", TRIAL_LIMIT));
+    if (before_cycle < 0)
+      fail("test mode: TESTS_DONE was already nonzero at the first read of a trial");
+    spacing = PHASE_REPEAT_CYCLES * ((seen_cycle + TRIAL_COUNTERS * TRIAL_READ_CYCLES) / PHASE_REPEAT_CYCLES + 1);
+
+    trials = 0;
+    for (longint cycle = before_cycle; cycle < seen_cycle; cycle++) begin
+      start += spacing;
+      short_reset_trial(start, int'(cycle), unused, unused);
+      trials++;
+    end
+    check_done("axi_order short resets", $sformatf("first test seen at trial cycle %0d, %0d pulses from cycle %0d, trials %0d cycles apart, counters 0 after each pulse",
+               seen_cycle, trials, before_cycle, spacing));
   endtask
 
   // ==========================================================================
