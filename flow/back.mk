@@ -11,12 +11,13 @@ VIEWS    = $(BUILD)/views
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
 
-.PHONY: cts route final eco views
+.PHONY: cts route final eco eco2 views
 
 cts:   $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 eco:   $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds
+eco2:  $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds
 views: $(VIEWS)/bdet.lef $(VIEWS)/bdet_slow.lib $(VIEWS)/bdet_fast.lib
 
 # ============================================================================
@@ -70,6 +71,26 @@ $(BUILD)/7_eco.gds: $(STAMPS)/7_eco_gds.hash
 	  $(KLAYOUT) -rd def_file=$(BUILD)/7_eco.def -rd gds_file=$(BUILD)/7_eco.tmp.gds \
 	  > $(LOGS)/7_eco_gds.log 2>&1 || (tail -30 $(LOGS)/7_eco_gds.log; exit 1)
 	mv $(BUILD)/7_eco.tmp.gds $@
+
+# ============================================================================
+# Second ECO round, on the first round's database and extraction
+# ============================================================================
+
+ECO2_SPEF = $(foreach corner,slow typ fast,$(BUILD)/7_eco_after_$(corner).spef)
+
+$(ECO2_SPEF): $(BUILD)/7_eco.odb
+
+$(eval $(call back_stage,8_eco,eco2,7_eco.odb,flow/eco_lib.tcl $(ECO2_SPEF)))
+
+$(BUILD)/8_eco.def $(BUILD)/8_eco.v $(BUILD)/8_eco.sdc: $(BUILD)/8_eco.odb
+
+$(STAMPS)/8_eco_gds.hash: flow/gds.py $(BUILD)/8_eco.def
+
+$(BUILD)/8_eco.gds: $(STAMPS)/8_eco_gds.hash
+	$(call RUN_TIME,8_eco_gds) \
+	  $(KLAYOUT) -rd def_file=$(BUILD)/8_eco.def -rd gds_file=$(BUILD)/8_eco.tmp.gds \
+	  > $(LOGS)/8_eco_gds.log 2>&1 || (tail -30 $(LOGS)/8_eco_gds.log; exit 1)
+	mv $(BUILD)/8_eco.tmp.gds $@
 
 # ============================================================================
 # Hand-off views

@@ -1,0 +1,276 @@
+# ============================================================================
+# eco_lib.tcl
+# Procedures of the second ECO round (eco2.tcl): corners, extraction, slack
+# report, change tracking, routing and outputs
+# ============================================================================
+
+set eco_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Slow, typical and fast corners with the SRAM views of each. Sign-off found
+# hold misses at the typical corner that neither of the others showed.
+proc eco_load_corners {db_name} {
+  set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  define_corners slow typ fast
+  foreach {corner cells sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $::platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $::sram_dir/lib/${::sram_master}_$sram.lib
+  }
+  read_db $::build_dir/$db_name
+  read_sdc flow/bdet.sdc
+  source $::platform_dir/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+  # The flow's set_layer_rc values are stored in the database. Extraction
+  # takes the via resistance that the technology LEF states instead.
+  set lef_text [regsub -all -line {#.*$} [read [open $::platform_dir/lef/sg13g2_tech.lef]] ""]
+  foreach name {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {[regexp "LAYER $name\\s.*?RESISTANCE (\[0-9.eE+-\]+) ;" $lef_text -> ohms]} {
+      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 nominal
+}
+
+# The corners come from the kit's nominal rules, with the capacitance scale
+# that sign-off applies (1.12 slow, 1.0 typical, 0.88 fast).
+proc eco_extract_corners {prefix} {
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set nominal [read [open $prefix.spef]]
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+proc eco_report_slack {channel stage} {
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%-14s %-6s %10.3f %10.3f %10.3f" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  flush $channel
+}
+
+# ============================================================================
+# Change tracking
+# ============================================================================
+
+proc eco_connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# name -> location, master, status
+proc eco_placement {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+      [$inst getPlacementStatus]]
+  }
+  return $placed
+}
+
+# Cells that are neither new nor resized are LOCKED, and the rest returned.
+proc eco_lock_unchanged {placed} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] location master status
+    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+# added, resized and moved cell counts
+proc eco_changes {placed} {
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $placed $name] location master status
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    } elseif {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  return [list $added $resized $moved]
+}
+
+# ============================================================================
+# Fences
+# ============================================================================
+
+# As join_output_fences in common.tcl, with two differences that the eco-9
+# database called for (sign-off run so-12c):
+# - Antenna diodes on a net are not loads. Diodes left from earlier rounds
+#   kept fanout17396, which drives SLOT0 A_DIN[8] and A_DIN[24] alone, out
+#   of the fence, 317 um from the pins above SLOT1 (1.96 ns of slew).
+# - A cell whose input the fence's macro drives stays beside that pin, moved
+#   only into the fence, and not to the centre of its loads. wire17415, which
+#   repair_design put on SLOT1 A_DOUT[3], went to its register 680 um away,
+#   and the macro pin then drove 158 fF against 64.
+proc eco_join_output_fences {} {
+  set block [ord::get_db_block]
+  set macros [find_macros]
+  set group_of_macro {}
+  foreach group [$block getGroups] {
+    if {![regexp {^(\w+)_outputs$} [$group getName] -> role]} continue
+    if {![dict exists $macros $role]} continue
+    dict set group_of_macro [[dict get $macros $role] getName] $group
+  }
+  set joined 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set joined_now 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
+      set name [$inst getName]
+      if {[string match *_mouth* $name] || [string match *_stub* $name]} continue
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+      set target ""
+      set count 0
+      set sum_x 0
+      set sum_y 0
+      set ok 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set ok 0
+          break
+        }
+        foreach load [$net getITerms] {
+          if {$load eq $output || ![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          if {[[$load_inst getMaster] getName] eq "sg13g2_antennanp"} continue
+          set group [$load_inst getGroup]
+          if {$group eq "NULL" && [dict exists $group_of_macro [$load_inst getName]]} {
+            set group [dict get $group_of_macro [$load_inst getName]]
+            lassign [$load getAvgXY] found x y
+          } else {
+            lassign [$load_inst getLocation] x y
+          }
+          if {$group eq "NULL" || ![string match *_outputs [$group getName]] ||
+              ($target ne "" && $group ne $target)} {
+            set ok 0
+            break
+          }
+          set target $group
+          incr count
+          incr sum_x $x
+          incr sum_y $y
+        }
+        if {!$ok} break
+      }
+      if {!$ok || $target eq "" || $count == 0} continue
+
+      # fed by the fence's own macro
+      set from_macro 0
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal] && [dict exists $group_of_macro [[$source getInst] getName]] &&
+              [dict get $group_of_macro [[$source getInst] getName]] eq $target} {
+            set from_macro 1
+          }
+        }
+      }
+
+      set box [lindex [[$target getRegion] getBoundaries] 0]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMin] || $x > [$box xMax] - $width || $y < [$box yMin] || $y > [$box yMax] - $height} {
+        if {!$from_macro} {
+          set x [expr {$sum_x / $count}]
+          set y [expr {$sum_y / $count}]
+        }
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+        $inst setLocation $x $y
+      }
+      $target addInst $inst
+      incr joined_now
+    }
+    incr joined $joined_now
+    if {$joined_now == 0} break
+  }
+  puts "cells joined to output fences: $joined"
+  return $joined
+}
+
+# ============================================================================
+# Routing and outputs
+# ============================================================================
+
+# Every signal net is routed again from a fresh global route, as in eco.tcl,
+# whose notes give the reason. Returns the router's violation count.
+proc eco_route_all {report_dir prefix} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.50
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  global_route -congestion_iterations 40 -critical_nets_percentage 0 \
+    -congestion_report_file $report_dir/${prefix}_congestion.rpt -allow_congestion -verbose
+
+  set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
+  set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 -droute_end_iter 30]
+  detailed_route {*}$route_options
+  # Rerouted long nets can break antenna rules again: up to three rounds of
+  # diodes and routing.
+  for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas sg13g2_antennanp]} break
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $report_dir/${prefix}_antennas.rpt
+  set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  return [list $rerouted [drt::detailed_route_num_drvs]]
+}
+
+# Fill, supplies, and the database, DEF, netlist and SDC of the stage. A
+# route with violations is still saved, so that the GDS and sign-off show
+# every miss.
+proc eco_write_outputs {stage} {
+  filler_placement -prefix FILLER_ $::eco_fill_cells
+  check_placement -verbose
+  global_connect
+  save_stage $stage.odb
+  write_def $::build_dir/$stage.def
+  write_verilog -remove_cells $::eco_fill_cells $::build_dir/$stage.v
+  write_sdc -no_timestamp $::build_dir/$stage.sdc
+}
