@@ -17,7 +17,7 @@ cts:   $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 eco:   $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds
-eco2:  $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds
+eco2:  $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 views: $(VIEWS)/bdet.lef $(VIEWS)/bdet_slow.lib $(VIEWS)/bdet_fast.lib
 
 # ============================================================================
@@ -73,24 +73,35 @@ $(BUILD)/7_eco.gds: $(STAMPS)/7_eco_gds.hash
 	mv $(BUILD)/7_eco.tmp.gds $@
 
 # ============================================================================
-# Second ECO round, on the first round's database and extraction
+# Later ECO rounds, each on the last round's database and extraction
 # ============================================================================
 
-ECO2_SPEF = $(foreach corner,slow typ fast,$(BUILD)/7_eco_after_$(corner).spef)
+# stage name, input stage
+define eco_round
+$(BUILD)/$(2)_after_slow.spef $(BUILD)/$(2)_after_typ.spef $(BUILD)/$(2)_after_fast.spef: $(BUILD)/$(2).odb
 
-$(ECO2_SPEF): $(BUILD)/7_eco.odb
+$(STAMPS)/$(1).hash: flow/eco2.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb \
+  $(BUILD)/$(2)_after_slow.spef $(BUILD)/$(2)_after_typ.spef $(BUILD)/$(2)_after_fast.spef
 
-$(eval $(call back_stage,8_eco,eco2,7_eco.odb,flow/eco_lib.tcl $(ECO2_SPEF)))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call RUN_TIME,$(1)) \
+	  env ECO_INPUT=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco2.tcl > $(LOGS)/$(1).log 2>&1 \
+	  || (tail -30 $(LOGS)/$(1).log; exit 1)
 
-$(BUILD)/8_eco.def $(BUILD)/8_eco.v $(BUILD)/8_eco.sdc: $(BUILD)/8_eco.odb
+$(BUILD)/$(1).def $(BUILD)/$(1).v $(BUILD)/$(1).sdc: $(BUILD)/$(1).odb
 
-$(STAMPS)/8_eco_gds.hash: flow/gds.py $(BUILD)/8_eco.def
+$(STAMPS)/$(1)_gds.hash: flow/gds.py $(BUILD)/$(1).def
 
-$(BUILD)/8_eco.gds: $(STAMPS)/8_eco_gds.hash
-	$(call RUN_TIME,8_eco_gds) \
-	  $(KLAYOUT) -rd def_file=$(BUILD)/8_eco.def -rd gds_file=$(BUILD)/8_eco.tmp.gds \
-	  > $(LOGS)/8_eco_gds.log 2>&1 || (tail -30 $(LOGS)/8_eco_gds.log; exit 1)
-	mv $(BUILD)/8_eco.tmp.gds $@
+$(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.hash
+	$(call RUN_TIME,$(1)_gds) \
+	  $(KLAYOUT) -rd def_file=$(BUILD)/$(1).def -rd gds_file=$(BUILD)/$(1).tmp.gds \
+	  > $(LOGS)/$(1)_gds.log 2>&1 || (tail -30 $(LOGS)/$(1)_gds.log; exit 1)
+	mv $(BUILD)/$(1).tmp.gds $@
+endef
+
+$(eval $(call eco_round,8_eco,7_eco))
+$(eval $(call eco_round,9_eco,8_eco))
 
 # ============================================================================
 # Hand-off views

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco2.tcl
-# Second timing ECO round, on the routed ECO database and its extraction
+# Later timing ECO rounds, each on the last round's routed database
 # ============================================================================
 
 # The first round (eco.tcl) repairs on the route's extraction with placement
@@ -16,7 +16,7 @@
 # - repair_timing removed buffers (UnbufferMove, 25 in eco-9), which left
 #   SLOT0 and SLOT3 mouth buffers and two wire buffers with 16 loads against
 #   the limit of 8; repair_design had run before it.
-# This round starts from the first round's own extraction, which equals
+# Each later round starts from the last round's own extraction, which equals
 # sign-off's, scales the estimates to it by corner, repairs with margins and
 # without buffer removal, and keeps new cells next to the macro pins they
 # serve (eco_join_output_fences in eco_lib.tcl).
@@ -25,10 +25,14 @@ source flow/common.tcl
 source flow/eco_lib.tcl
 set ::clock_tree_built 1
 
-eco_load_corners 7_eco.odb
+# ECO_INPUT names the last round's stage, and ECO_STAGE this one's.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_eco"}]
+set stage       [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+
+eco_load_corners $input_stage.odb
 set block [ord::get_db_block]
 
-set report [open $report_dir/8_eco.rpt w]
+set report [open $report_dir/$stage.rpt w]
 puts $report [format "%-14s %-6s %10s %10s %10s" stage corner "setup WNS" "setup TNS" "hold WNS"]
 
 # Estimates for the nets that the repair changes, scaled by corner: at the
@@ -44,7 +48,7 @@ foreach {corner r_scale c_scale} {slow 1.10 1.25 typ 1.0 1.0 fast 1.0 0.88} {
 }
 estimate_parasitics -placement
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $build_dir/7_eco_after_$corner.spef
+  read_spef -corner $corner $build_dir/${input_stage}_after_$corner.spef
 }
 eco_report_slack $report before
 
@@ -56,7 +60,12 @@ set placed [eco_placement]
 
 set setup_margin 0.15
 set hold_margin  0.10
-repair_design -slew_margin 15 -cap_margin 15
+# On the eco-10 database every path over 0.4 ns late had a net with 1.1 to
+# 2.9 ns of slew, most of them single gates driving 180 to 430 fF, which is
+# where estimate and route part most. Wires over 400 um are buffered, whatever
+# their slew.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+eco_split_wide_nets 8 sg13g2_buf_4
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 eco_report_slack $report repaired
@@ -73,7 +82,7 @@ lassign [eco_changes $placed] added resized moved
 # Route and outputs
 # ============================================================================
 
-lassign [eco_route_all $report_dir 8_eco] rerouted violations
+lassign [eco_route_all $report_dir $stage] rerouted violations
 puts $report ""
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
@@ -81,13 +90,13 @@ puts $report [format "%-28s %8d" "cells moved" $moved]
 puts $report [format "%-28s %8d" "nets routed again" $rerouted]
 puts $report [format "%-28s %8d" "router violations" $violations]
 if {$violations > 0} {
-  puts "WARNING: ECO routing left $violations violations, listed in $report_dir/8_eco_drc.rpt"
+  puts "WARNING: ECO routing left $violations violations, listed in $report_dir/${stage}_drc.rpt"
 }
 
-eco_write_outputs 8_eco
+eco_write_outputs $stage
 
 # The extraction after the outputs are written leaves them untouched.
-eco_extract_corners $build_dir/8_eco_after
+eco_extract_corners $build_dir/${stage}_after
 eco_report_slack $report after
 close $report
-puts [read [open $report_dir/8_eco.rpt]]
+puts [read [open $report_dir/$stage.rpt]]

@@ -122,6 +122,57 @@ proc eco_changes {placed} {
 }
 
 # ============================================================================
+# Wide nets
+# ============================================================================
+
+# repair_design left nets with 16 to 27 loads against the limit of 8 on the
+# eco-10 database, among them mouth buffers and wire buffers that drive 16
+# byte-mask pins of one SRAM (SLOT0_mouth1476, wire8626). Antenna diodes are
+# not counted, as sign-off counts none. The loads of each such net are taken
+# in groups of eight by position, and each group gets a buffer at its centre.
+proc eco_split_wide_nets {limit buffer} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] > $limit} {
+      lappend wide [list [$net getName] $loads]
+    }
+  }
+  set inserted 0
+  foreach item $wide {
+    lassign $item net_name loads
+    set loads [lsort -integer -index 0 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $limit} {
+      set group [lrange $loads $start [expr {$start + $limit - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set count [llength $group]
+      insert_buffer -net $net_name -load_pins $pins -buffer_cell $buffer \
+        -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+        -buffer_name eco_split -net_name eco_split_net
+      incr inserted
+    }
+  }
+  puts "wide nets split: [llength $wide], buffers [set inserted]"
+  return $inserted
+}
+
+# ============================================================================
 # Fences
 # ============================================================================
 
