@@ -60,11 +60,10 @@ set placed [eco_placement]
 
 set setup_margin 0.15
 set hold_margin  0.10
-# On the eco-10 database every path over 0.4 ns late had a net with 1.1 to
-# 2.9 ns of slew, most of them single gates driving 180 to 430 fF, which is
-# where estimate and route part most. Wires over 400 um are buffered, whatever
-# their slew.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+# A limit of 400 um on wires put 4,634 buffers on 3,284 nets of the eco-10
+# database and the repair then ended at -0.439 ns, against -0.119 ns without
+# it (run eco-11), so wires are buffered by slew and load alone.
+repair_design -slew_margin 20 -cap_margin 20
 eco_split_wide_nets 8 sg13g2_buf_4
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
