@@ -275,6 +275,7 @@ module bdet_tb;
   int expect_order [CANDIDATES][MAX_PER_CANDIDATE];
   int expect_total [CANDIDATES];
   bit disturbed    [MAX_PACKETS];
+  bit came_exact   [MAX_PACKETS];
   bit case_candidate [CANDIDATES];
 
   task automatic require_file(input string path);
@@ -329,7 +330,8 @@ module bdet_tb;
         fail($sformatf("case %s has too many packets for candidate %0d", name, candidate));
       expect_order[candidate][expect_total[candidate]] = p;
       expect_total[candidate]++;
-      disturbed[p] = 1'b0;
+      disturbed[p]  = 1'b0;
+      came_exact[p] = 1'b0;
     end
 
     // candidates that the case writes
@@ -398,12 +400,16 @@ module bdet_tb;
     return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
   endfunction
 
-  function automatic logic [3:0] fragment_channel(input logic [15:0] seed, input int fragment);
+  function automatic logic [15:0] hop_state(input logic [15:0] seed, input int fragment);
     logic [15:0] state;
     state = seed;
     for (int s = 0; s < 4 * fragment; s++)
       state = hop_step(state);
-    return state[3:0];
+    return state;
+  endfunction
+
+  function automatic logic [3:0] fragment_channel(input logic [15:0] seed, input int fragment);
+    return hop_state(seed, fragment)[3:0];
   endfunction
 
   // channels that the case's candidates occupy in one slot time
@@ -673,6 +679,27 @@ module bdet_tb;
       ready_low_cycles <= ready_low_cycles + 1;
   end
 
+  // The slot writer can wait while the whole claim queue is tested, so a
+  // sample may wait 64 tests of 2,048 cycles. A wait of twice that is taken
+  // as a hang once a run turns the watch on.
+  localparam longint READY_WAIT_LIMIT = 2 * 64 * 2048;
+
+  bit     ready_watch         = 1'b0;
+  string  ready_watch_reason  = "";
+  int     ready_watch_packets = 0;
+  longint ready_wait_start    = 0;
+  longint ready_wait_longest  = 0;
+
+  always @(posedge core_clk) begin
+    if (!ready_watch || !smp_valid || smp_ready)
+      ready_wait_start <= core_cycles;
+    else if (core_cycles - ready_wait_start > READY_WAIT_LIMIT)
+      fail($sformatf("smp_ready low for %0d core cycles with sample %0d offered, %0d packets since %s",
+                     READY_WAIT_LIMIT, samples_sent, packets_done - ready_watch_packets, ready_watch_reason));
+    else if (core_cycles - ready_wait_start > ready_wait_longest)
+      ready_wait_longest <= core_cycles - ready_wait_start;
+  end
+
   task automatic drive_word(input logic [20:0] word);
     smp_valid      = 1'b1;
     smp_slot_start = word[20];
@@ -807,6 +834,8 @@ module bdet_tb;
 
   logic [63:0] packet_words [PACKET_WORDS];
   int          packet_length      = 0;
+  int          watch_candidate    = -1;
+  int          watch_headers      = 0;
   bit          in_packet          = 1'b0;
   bit          pass_open          = 1'b0;
   bit          pass_done          = 1'b0;
@@ -857,6 +886,7 @@ module bdet_tb;
       if (first_bad < 0 && packet_words[w] !== expect_word(packet, w))
         first_bad = w;
 
+    came_exact[packet] = first_bad < 0;
     if (first_bad < 0)
       packets_exact++;
     else if (disturbed[packet])
@@ -896,6 +926,8 @@ module bdet_tb;
       end
       in_packet     = 1'b1;
       packet_length = 0;
+      if (int'(pkt_data[4:0]) == watch_candidate)
+        watch_headers++;
     end else if (pkt_first) begin
       framing_errors++;
       error($sformatf("pkt_first at word %0d of a packet", packet_length));
@@ -1289,10 +1321,116 @@ module bdet_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Candidate write during one of its packets
+  // --------------------------------------------------------------------------
+
+  // Candidate 2 of the rewrite case (offset 0) is written again while its
+  // first packet leaves. The seed of the new burst is the hop state of the
+  // fragment after that packet, and offset and centers stay, so the new
+  // burst carries the case's later packets of the candidate with the packet
+  // parity counted again from 0.
+  localparam int DECODE_CANDIDATE = 2;
+
+  logic [31:0] restage [4];
+
+  // The samples stop after the slot of the first packet's last part, so that
+  // the command reaches the core before that slot time ends.
+  task automatic plan_decode_rewrite(input int candidate, output int hold);
+    logic [31:0] staged [4];
+    int          start;
+    int          last;
+    int          fragment;
+    int          header;
+    logic [3:0]  channel;
+
+    // the case's own command
+    start = -1;
+    for (int w = 0; w < write_count; w++) begin
+      if (write_address(w) >= REG_CAND_SEED && write_address(w) <= REG_CAND_RATE)
+        staged[(write_address(w) - REG_CAND_SEED) / 4] = write_data(w);
+      if (write_address(w) == REG_CAND_COMMAND && write_data(w)[4:0] == 5'(candidate)) begin
+        if (start >= 0)
+          fail($sformatf("rewrite: the case writes candidate %0d twice", candidate));
+        start = write_index(w) / SLOT_TIME_SAMPLES + 1;
+        for (int k = 0; k < 4; k++)
+          restage[k] = staged[k];
+      end
+    end
+    if (start < 0 || restage[1] != 0 || expect_total[candidate] < 2)
+      fail($sformatf("rewrite: candidate %0d is not a case candidate at offset 0 with two packets", candidate));
+
+    // up to the 256th sample of the last part's channel
+    last     = slot_last(expect_order[candidate][0]);
+    fragment = last - start;
+    channel  = fragment_channel(restage[0][15:0], fragment);
+    if (channel == 4'd15)
+      fail($sformatf("rewrite: the first packet of candidate %0d ends on channel 15, whose slot ends the slot time", candidate));
+    hold = (last + 1) * SLOT_TIME_SAMPLES - 15 + int'(channel);
+    restage[0] = {16'h0, hop_state(restage[0][15:0], fragment + 1)};
+
+    // expected parity of the new burst
+    for (int k = 1; k < expect_total[candidate]; k++) begin
+      header = 1 + expect_order[candidate][k] * PACKET_WORDS;
+      expect_mem[header][5] = ~expect_mem[header][5];
+    end
+    status_mem[1 + candidate][25] = ~status_mem[1 + candidate][25];
+
+    watch_candidate = candidate;
+    watch_headers   = 0;
+    $display("NOTE    candidate %0d written again with seed 0x%04h once its packet ending in slot time %0d, channel %0d, leaves",
+             candidate, restage[0][15:0], last, channel);
+  endtask
+
+  // The command is offered as soon as the header is taken. The word reached
+  // at the answer is only reported, because the core may take the command
+  // after the packet.
+  task automatic rewrite_during_packet(input int candidate, output int answered);
+    longint start;
+    for (int k = 0; k < 4; k++)
+      reg_write(REG_CAND_SEED + 12'(4 * k), restage[k]);
+
+    start = core_cycles;
+    while (watch_headers == 0) begin
+      @(posedge core_clk);
+      if (core_cycles - start > READY_WAIT_LIMIT)
+        fail($sformatf("rewrite: no packet of candidate %0d within %0d core cycles of its last slot", candidate, READY_WAIT_LIMIT));
+    end
+    reg_write(REG_CAND_COMMAND, 32'h100 | candidate);
+    answered = (in_packet && int'(packet_words[0][4:0]) == candidate) ? packet_length : PACKET_WORDS;
+
+    ready_watch_reason  = $sformatf("candidate %0d was written during its packet at core cycle %0d", candidate, core_cycles);
+    ready_watch_packets = packets_done;
+    ready_wait_longest  = 0;
+    ready_watch         = 1'b1;
+  endtask
+
+  task automatic check_decode_rewrite(input int candidate, input int answered);
+    int packet;
+    int exact;
+    check_start();
+    packet = expect_order[candidate][0];
+    if (!came_exact[packet])
+      error($sformatf("packet %0d of candidate %0d, under way at the write, did not come out whole", packet, candidate));
+    exact = 0;
+    for (int k = 1; k < expect_total[candidate]; k++) begin
+      packet = expect_order[candidate][k];
+      if (came_exact[packet])
+        exact++;
+      else
+        error($sformatf("packet %0d of candidate %0d, from the new burst, did not come out as expected", packet, candidate));
+    end
+    check_done("rewrite during packet", $sformatf("candidate %0d answered %s, %0d of %0d new packets exact, longest sample wait %0d core cycles",
+               candidate, (answered < PACKET_WORDS) ? $sformatf("at word %0d", answered) : "after the packet",
+               exact, expect_total[candidate] - 1, ready_wait_longest));
+  endtask
+
   // rewrite: the case times the rewrite for the real rate
   task automatic run_rewrite();
     int rewrite;
     int settle;
+    int hold;
+    int answered;
     load_case("rewrite");
     rewrite = 0;
     for (int w = 0; w < write_count; w++)
@@ -1302,16 +1440,23 @@ module bdet_tb;
     // The lanes must be idle when the slot time before the rewrite ends, as
     // at the real rate, and the samples up to the rewrite come at that rate.
     settle = (rewrite / SLOT_TIME_SAMPLES) * SLOT_TIME_SAMPLES - 64;
+    plan_decode_rewrite(DECODE_CANDIDATE, hold);
+    if (hold >= settle)
+      fail("rewrite: the write during a packet falls after the timed rewrite");
     open_pass();
-    send_samples(0, settle, RATE_FULL);
+    send_samples(0, hold, RATE_FULL);
+    rewrite_during_packet(DECODE_CANDIDATE, answered);
+    send_samples(hold, settle, RATE_FULL);
     wait_claims_done();
     repeat (8192) @(posedge core_clk);
     send_samples(settle, rewrite + 1, RATE_REAL);
     send_samples(rewrite + 1, sample_count, RATE_FULL);
+    ready_watch = 1'b0;
     drain();
     close_pass("rewrite");
     check_counters("rewrite", 8'h00, 1'b1);
     check_status("rewrite", -1);
+    check_decode_rewrite(DECODE_CANDIDATE, answered);
     $display("NOTE    real rate from sample %0d to the rewrite at sample %0d", settle, rewrite);
   endtask
 
