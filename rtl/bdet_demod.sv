@@ -123,6 +123,9 @@ module bdet_demod
   // handed_over marks a candidate whose owner packet has gone to the decoder.
   // Its fragment places stay in use until the release, so an entry of the
   // same parity found then belongs to the packet after next and must wait.
+  // A candidate write clears both for the new burst. A packet that the
+  // decoder had already started then ends without a release, and the busy
+  // term in eligible keeps claims of either parity off its fragment places.
   logic [CANDIDATES-1:0] owner_parity;
   logic [CANDIDATES-1:0] handed_over;
   logic                  request_go;

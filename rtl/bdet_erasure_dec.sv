@@ -233,6 +233,7 @@ module bdet_erasure_dec (
   logic        word_started;
   logic [1:0]  crc_chunk;
   logic [15:0] crc;
+  logic        rewritten;
 
   logic [1:0]  word_frag;
   logic [2:0]  word_index;
@@ -250,13 +251,26 @@ module bdet_erasure_dec (
 
   assign busy            = state != IDLE;
   assign busy_cand       = cand;
-  assign release_valid   = state == FINISH;
+  assign release_valid   = (state == FINISH) & ~rewritten;
   assign release_cand    = cand;
   assign er_rd_cand      = cand;
   assign er_rd_parity    = parity;
-  assign er_clear        = state == FINISH;
+  assign er_clear        = (state == FINISH) & ~rewritten;
   assign er_clear_cand   = cand;
   assign er_clear_parity = parity;
+
+  // After a candidate write during the decode, the packet still goes out but
+  // sends no release or flag clear, because the write has already set the
+  // owner parity and the erasure flags for the new burst.
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewritten <= 1'b0;
+    end else if (state == SELECT) begin
+      rewritten <= 1'b0;
+    end else if (write_hit) begin
+      rewritten <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Fragment store
