@@ -405,15 +405,20 @@ Each candidate has four fragment places, so two packets of one candidate
 cannot be held at once. The demodulator writes a part only when its packet
 parity equals the candidate's owner parity, and not while the decoder works on
 that candidate. The decoder flips the owner parity when it has finished a
-packet (sent or dropped). A candidate write sets the owner parity to 0.
+packet (sent or dropped). A candidate write sets the owner parity to 0, and
+a packet that the decoder had started before the write is finished without
+flipping it.
 
 4.9 Erasure decoder and packet output
 -------------------------------------
 
 The decoder takes the ready packets one at a time, reads the erasure flags of
 the packet's parity, reads the fragments once to check the CRC and again to
-send them, and then clears those flags. The packet output is a two-entry skid
-buffer, so every packet port output comes straight from a register.
+send them, and then clears those flags. A packet whose candidate is written
+during its decode is still sent, but its flags are not cleared, because the
+write has already cleared them for the new burst. The packet output is a
+two-entry skid buffer, so every packet port output comes straight from a
+register.
 
 5 Memories
 ==========
