@@ -635,3 +635,18 @@ demodulator registers its part's symbol bounds at the pass start, and the
 combiner registers its erase decision one cycle ahead of the flags. A later
 RTL change needs a reason from a report, a review finding or a failing test,
 and is named in the commit message.
+
+The changes after the freeze are listed in the following table.
+
+=======  ===================================================  ==========================================
+Commit   Change                                               Reason
+=======  ===================================================  ==========================================
+e1f3c7c  The decoder neither releases nor clears the flags    Failing test: the bench's rewrite run
+         of a packet whose candidate is written during its    writes candidate 2 during its packet, and
+         decode (sections 4.8 and 4.9)                        the block hung with smp_ready low
+=======  ===================================================  ==========================================
+
+The change adds one register and an AND term on the release and the flag
+clear. Every layout figure up to run eco-12 comes from the netlist of the
+frozen commit, so the flow must run again from synthesis on the changed
+RTL.
