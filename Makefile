@@ -3,7 +3,7 @@
 # bdet synthesis, floorplan, placement and checks
 # ============================================================================
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD     ?= build/flow
 
 ORFS_WORK    = $(CURDIR)/$(BUILD)/orfs

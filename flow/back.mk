@@ -7,17 +7,19 @@
 ROUTE_CORES ?= 8
 export ROUTE_CORES
 
+# The flow's last database, after three ECO rounds
+ECO_LAST = 9_eco
+
 VIEWS    = $(BUILD)/views
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
 
-.PHONY: cts route final eco eco2 views
+.PHONY: cts route final eco views
 
 cts:   $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-eco:   $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds
-eco2:  $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
+eco:   $(BUILD)/$(ECO_LAST).odb $(BUILD)/$(ECO_LAST).gds
 views: $(VIEWS)/bdet.lef $(VIEWS)/bdet_slow.lib $(VIEWS)/bdet_fast.lib
 
 # ============================================================================
@@ -57,39 +59,25 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_final_gds.hash
 	mv $(BUILD)/6_final.tmp.gds $@
 
 # ============================================================================
-# ECO on the final database
+# ECO rounds
 # ============================================================================
 
-$(eval $(call back_stage,7_eco,eco,6_final.odb))
+# The first round starts from the final database, and each later one from
+# the last round's database and extraction.
 
-$(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.sdc: $(BUILD)/7_eco.odb
-
-$(STAMPS)/7_eco_gds.hash: flow/gds.py $(BUILD)/7_eco.def
-
-$(BUILD)/7_eco.gds: $(STAMPS)/7_eco_gds.hash
-	$(call RUN_TIME,7_eco_gds) \
-	  $(KLAYOUT) -rd def_file=$(BUILD)/7_eco.def -rd gds_file=$(BUILD)/7_eco.tmp.gds \
-	  > $(LOGS)/7_eco_gds.log 2>&1 || (tail -30 $(LOGS)/7_eco_gds.log; exit 1)
-	mv $(BUILD)/7_eco.tmp.gds $@
-
-# ============================================================================
-# Later ECO rounds, each on the last round's database and extraction
-# ============================================================================
-
-# stage name, input stage
+# stage name, input stage, further inputs
 define eco_round
-$(BUILD)/$(2)_after_slow.spef $(BUILD)/$(2)_after_typ.spef $(BUILD)/$(2)_after_fast.spef: $(BUILD)/$(2).odb
-
-$(STAMPS)/$(1).hash: flow/eco2.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb \
-  $(BUILD)/$(2)_after_slow.spef $(BUILD)/$(2)_after_typ.spef $(BUILD)/$(2)_after_fast.spef
+$(STAMPS)/$(1).hash: flow/eco.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb $(3)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call RUN_TIME,$(1)) \
-	  env ECO_INPUT=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco2.tcl > $(LOGS)/$(1).log 2>&1 \
+	  env ECO_INPUT=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(1).log 2>&1 \
 	  || (tail -30 $(LOGS)/$(1).log; exit 1)
 
 $(BUILD)/$(1).def $(BUILD)/$(1).v $(BUILD)/$(1).sdc: $(BUILD)/$(1).odb
+
+$(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef): $(BUILD)/$(1).odb
 
 $(STAMPS)/$(1)_gds.hash: flow/gds.py $(BUILD)/$(1).def
 
@@ -100,15 +88,18 @@ $(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.hash
 	mv $(BUILD)/$(1).tmp.gds $@
 endef
 
-$(eval $(call eco_round,8_eco,7_eco))
-$(eval $(call eco_round,9_eco,8_eco))
+round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
+
+$(eval $(call eco_round,7_eco,6_final,))
+$(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco)))
+$(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# Views come from the ECO's database, the last of the flow.
-VIEW_SOURCE ?= 7_eco
+# Views come from the last ECO round's database, the last of the flow.
+VIEW_SOURCE ?= $(ECO_LAST)
 export VIEW_SOURCE
 
 $(STAMPS)/views.hash: flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(VIEW_SOURCE).odb

@@ -211,6 +211,21 @@ proc is_unscanned {name} {
 }
 
 # ============================================================================
+# Reports
+# ============================================================================
+
+proc report_slack {channel stage {corners {slow fast}}} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%-14s %-6s %10.3f %10.3f %10.3f" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  flush $channel
+}
+
+# ============================================================================
 # Repair clean-up
 # ============================================================================
 
@@ -266,11 +281,15 @@ proc remove_rebuffer_chains {} {
 # fanout buffer of SLOT3's registers at y 1,330 um against the channel at
 # 1,577 to 1,638, placement of commit 17c6e65). Its nets then cross the
 # macro, where no vertical track is free. A cell that drives only members of
-# one macro's output fence, or that macro itself, joins the fence and, if it
-# lies outside the fence, moves to the centre of its loads before
-# legalization. Mouth buffers, which feed the outer macro from outside its
-# channel on purpose, and the stub buffers of the SRAM clock leaves stay
-# where they are. Three passes take in chains.
+# one macro's output fence, or that macro itself, joins the fence. If it lies
+# outside the fence it moves to the centre of its loads, or, when the fence's
+# macro drives it, only as far as the fence, so that it stays beside the pin
+# (wire17415 on SLOT1 A_DOUT[3] went 680 um to its register, and the pin then
+# drove 158 fF against 64, run eco-9). Antenna diodes are no loads: diodes
+# left from earlier rounds kept fanout17396 out of SLOT0's fence, 317 um from
+# the A_DIN pins it drives. Mouth buffers, which feed the outer macro from
+# outside its channel on purpose, and the stub buffers of the SRAM clock
+# leaves stay where they are. Three passes take in chains.
 proc join_output_fences {} {
   set block [ord::get_db_block]
   set macros [find_macros]
@@ -288,6 +307,7 @@ proc join_output_fences {} {
       if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
       set name [$inst getName]
       if {[string match *_mouth* $name] || [string match *_stub* $name]} continue
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
       set target ""
       set count 0
       set sum_x 0
@@ -303,6 +323,7 @@ proc join_output_fences {} {
         foreach load [$net getITerms] {
           if {$load eq $output || ![$load isInputSignal]} continue
           set load_inst [$load getInst]
+          if {[[$load_inst getMaster] getName] eq "sg13g2_antennanp"} continue
           set group [$load_inst getGroup]
           if {$group eq "NULL" && [dict exists $group_of_macro [$load_inst getName]]} {
             set group [dict get $group_of_macro [$load_inst getName]]
@@ -323,11 +344,30 @@ proc join_output_fences {} {
         if {!$ok} break
       }
       if {!$ok || $target eq "" || $count == 0} continue
+
+      # fed by the fence's own macro
+      set from_macro 0
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal] && [dict exists $group_of_macro [[$source getInst] getName]] &&
+              [dict get $group_of_macro [[$source getInst] getName]] eq $target} {
+            set from_macro 1
+          }
+        }
+      }
+
       set box [lindex [[$target getRegion] getBoundaries] 0]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
       lassign [$inst getLocation] x y
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-        set x [expr {min(max($sum_x / $count, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max($sum_y / $count, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+      if {$x < [$box xMin] || $x > [$box xMax] - $width || $y < [$box yMin] || $y > [$box yMax] - $height} {
+        if {!$from_macro} {
+          set x [expr {$sum_x / $count}]
+          set y [expr {$sum_y / $count}]
+        }
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
         $inst setLocation $x $y
       }
       $target addInst $inst

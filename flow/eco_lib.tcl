@@ -1,7 +1,6 @@
 # ============================================================================
 # eco_lib.tcl
-# Procedures of the second ECO round (eco2.tcl): corners, extraction, slack
-# report, change tracking, routing and outputs
+# ECO procedures: corners, extraction, changes, routing and outputs
 # ============================================================================
 
 set eco_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -47,17 +46,6 @@ proc eco_extract_corners {prefix} {
     close $channel
     read_spef -corner $corner ${prefix}_$corner.spef
   }
-}
-
-proc eco_report_slack {channel stage} {
-  foreach corner {slow typ fast} {
-    set scene [sta::find_scene $corner]
-    puts $channel [format "%-14s %-6s %10.3f %10.3f %10.3f" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  flush $channel
 }
 
 # ============================================================================
@@ -122,6 +110,65 @@ proc eco_changes {placed} {
 }
 
 # ============================================================================
+# Clock stubs
+# ============================================================================
+
+# Register clock pins far out on a branch net. The tree builder hangs some
+# registers on a net that also feeds leaf buffers, and on the routed route-12
+# database two lane-sequencer registers 320 um from such a branch buffer saw
+# 159 ps of clock slew at the typical corner against sign-off's 150 ps (run
+# so-12a). Every register clock pin over 150 um from its branch net's driver
+# gets a buffer of its own beside it, up to eight pins a buffer. The
+# database's names carry the escapes that the timer's patterns need, and each
+# pin is looked up alone, since a list of such names matched nothing.
+proc eco_clock_stubs {stub_um} {
+  set clock_stubs 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set branch 0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set branch 1
+      }
+    }
+    if {$driver eq "" || !$branch} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $stub_um]} {
+        lappend far [list $x $iterm]
+      }
+    }
+    set far [lsort -integer -index 0 $far]
+    for {set start 0} {$start < [llength $far]} {incr start 8} {
+      set group [lrange $far $start [expr {$start + 7}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        set iterm [lindex $item 1]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set count [llength $group]
+      insert_buffer -net [$net getName] -load_pins $pins \
+        -buffer_cell sg13g2_buf_8 \
+        -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+        -buffer_name clkbuf_eco_stub -net_name clknet_eco_stub
+      incr clock_stubs
+    }
+  }
+  return $clock_stubs
+}
+
+# ============================================================================
 # Wide nets
 # ============================================================================
 
@@ -173,114 +220,14 @@ proc eco_split_wide_nets {limit buffer} {
 }
 
 # ============================================================================
-# Fences
-# ============================================================================
-
-# As join_output_fences in common.tcl, with two differences that the eco-9
-# database called for (sign-off run so-12c):
-# - Antenna diodes on a net are not loads. Diodes left from earlier rounds
-#   kept fanout17396, which drives SLOT0 A_DIN[8] and A_DIN[24] alone, out
-#   of the fence, 317 um from the pins above SLOT1 (1.96 ns of slew).
-# - A cell whose input the fence's macro drives stays beside that pin, moved
-#   only into the fence, and not to the centre of its loads. wire17415, which
-#   repair_design put on SLOT1 A_DOUT[3], went to its register 680 um away,
-#   and the macro pin then drove 158 fF against 64.
-proc eco_join_output_fences {} {
-  set block [ord::get_db_block]
-  set macros [find_macros]
-  set group_of_macro {}
-  foreach group [$block getGroups] {
-    if {![regexp {^(\w+)_outputs$} [$group getName] -> role]} continue
-    if {![dict exists $macros $role]} continue
-    dict set group_of_macro [[dict get $macros $role] getName] $group
-  }
-  set joined 0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set joined_now 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
-      set name [$inst getName]
-      if {[string match *_mouth* $name] || [string match *_stub* $name]} continue
-      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
-      set target ""
-      set count 0
-      set sum_x 0
-      set sum_y 0
-      set ok 1
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        if {[llength [$net getBTerms]] > 0} {
-          set ok 0
-          break
-        }
-        foreach load [$net getITerms] {
-          if {$load eq $output || ![$load isInputSignal]} continue
-          set load_inst [$load getInst]
-          if {[[$load_inst getMaster] getName] eq "sg13g2_antennanp"} continue
-          set group [$load_inst getGroup]
-          if {$group eq "NULL" && [dict exists $group_of_macro [$load_inst getName]]} {
-            set group [dict get $group_of_macro [$load_inst getName]]
-            lassign [$load getAvgXY] found x y
-          } else {
-            lassign [$load_inst getLocation] x y
-          }
-          if {$group eq "NULL" || ![string match *_outputs [$group getName]] ||
-              ($target ne "" && $group ne $target)} {
-            set ok 0
-            break
-          }
-          set target $group
-          incr count
-          incr sum_x $x
-          incr sum_y $y
-        }
-        if {!$ok} break
-      }
-      if {!$ok || $target eq "" || $count == 0} continue
-
-      # fed by the fence's own macro
-      set from_macro 0
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        foreach source [[$input getNet] getITerms] {
-          if {[$source isOutputSignal] && [dict exists $group_of_macro [[$source getInst] getName]] &&
-              [dict get $group_of_macro [[$source getInst] getName]] eq $target} {
-            set from_macro 1
-          }
-        }
-      }
-
-      set box [lindex [[$target getRegion] getBoundaries] 0]
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      lassign [$inst getLocation] x y
-      if {$x < [$box xMin] || $x > [$box xMax] - $width || $y < [$box yMin] || $y > [$box yMax] - $height} {
-        if {!$from_macro} {
-          set x [expr {$sum_x / $count}]
-          set y [expr {$sum_y / $count}]
-        }
-        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-        set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
-        $inst setLocation $x $y
-      }
-      $target addInst $inst
-      incr joined_now
-    }
-    incr joined $joined_now
-    if {$joined_now == 0} break
-  }
-  puts "cells joined to output fences: $joined"
-  return $joined
-}
-
-# ============================================================================
 # Routing and outputs
 # ============================================================================
 
-# Every signal net is routed again from a fresh global route, as in eco.tcl,
-# whose notes give the reason. Returns the router's violation count.
+# Every signal net is routed again from a fresh global route. An incremental
+# route that kept the untouched nets' wires (global_route -start_incremental
+# and -end_incremental, wires destroyed on the nets it touched) read over a
+# million router violations by the end of its first iteration on the
+# route-12 database (eco-2), where the full route had ended with none.
 proc eco_route_all {report_dir prefix} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -302,9 +249,11 @@ proc eco_route_all {report_dir prefix} {
   set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
   set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 -droute_end_iter 30]
   detailed_route {*}$route_options
-  # Rerouted long nets can break antenna rules again: up to three rounds of
-  # diodes and routing.
-  for {set round 0} {$round < 3} {incr round} {
+  # Rerouted long nets can break antenna rules again. Three rounds of diodes
+  # and routing left one net over the limit in the clean-checkout run
+  # (dec_req_cand[3], ratio 385 against 200, 224, 19 and 2 violations before
+  # the rounds), so up to five follow.
+  for {set round 0} {$round < 5} {incr round} {
     if {![repair_antennas sg13g2_antennanp]} break
     detailed_route {*}$route_options
   }

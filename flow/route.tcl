@@ -11,17 +11,6 @@ set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-proc report_slack {channel stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $channel [format "%-14s %-6s %10.3f %10.3f %10.3f" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  flush $channel
-}
-
 set report [open $report_dir/5_route.rpt w]
 puts $report [format "%-14s %-6s %10s %10s %10s" stage corner "setup WNS" "setup TNS" "hold WNS"]
 

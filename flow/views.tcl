@@ -7,7 +7,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 
 set views_dir $build_dir/views
-set source_db [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "7_eco"}]
+set source_db [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "9_eco"}]
 set corner    [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 file mkdir $views_dir
 

@@ -677,3 +677,88 @@ insertion PASS (core_clk 2.538 ns, axi_clk 2.057 ns, sample_clk 1.956 ns),
 scan shift PASS through all eight chains, idle power PASS (4.472 mW idle
 against 31.405 mW on the workload, 14.2%).
 
+
+27 eco-10: a second ECO round on eco-9's extraction
+===================================================
+
+eco-9's repair ended at +0.003 ns setup and +0.030 ns hold on its
+estimates, and its routed result read -1.018 ns and -0.085 ns. Three causes
+were read off the eco-9 database. Over every twentieth signal net, the slow
+extraction's wire capacitance was 1.16 times the placement estimate (1.25 on
+nets above 100 fF), most of it the corner scale of 1.12 that the estimate
+leaves out. The repair ran to zero margin, so each error showed. And
+repair_design kept nets of 16 loads, while buffers that join a fence were
+moved to the centre of their loads: wire17415, which repair_design had put
+on SLOT1 A_DOUT[3], sat 680 um from that pin beside its register, and
+fanout17396 drove SLOT0 A_DIN[8] and A_DIN[24] from 317 um away, kept out of
+the fence by antenna diodes left on its net.
+
+flow/eco2.tcl (commit 3d9571c, stage 8_eco, run directly on build/flowC's
+7_eco database with 7 threads while the clean-checkout run used 8) repairs
+on eco-9's own extraction, which equals sign-off's, with the estimates for
+changed nets scaled by corner (slow: capacitance 1.25, resistance 1.10),
+margins of 0.15 ns setup and 0.10 ns hold, no buffer removal, and new cells
+kept beside the macro pins they serve. It took 90 minutes (5,372 s), most
+of them in detailed routing. From its report (build/flowC/reports/8_eco.rpt)::
+
+    stage          corner  setup WNS  setup TNS   hold WNS
+    before         slow       -1.018    -67.293      0.051
+    repaired       slow       -0.119     -0.475      0.287
+    repaired       fast        2.722      0.000      0.100
+    after          slow       -0.536     -9.300      0.102
+    after          typ         1.942      0.000      0.067
+    after          fast        2.753      0.000     -0.001
+
+The round added 1,045 cells, resized 379, and routed every net again to 0
+router and 0 antenna violations. The repair could not pass -0.119 ns on the
+FRAG1 read path (A_DOUT[54] to rdata[54]). After the route the worst paths
+end at claim-queue scan_entry registers, each with one small gate driving
+180 to 430 fF (1.1 to 2.9 ns of slew, _209681_ o21ai_1 to scan_entry[16]),
+and at FRAG0 and FRAG1 byte-mask and enable pins (-0.43 ns). Nets of 16 to
+27 loads were still there after the round (SLOT0_mouth1476 and wire8626,
+each driving 16 byte-mask pins of one SRAM), so they were not caused by
+buffer removal. These timing figures come from the round's own extraction
+and an OpenSTA session on it; no sign-off run was made on eco-10.
+
+28 eco-11: a wire-length limit, stopped after the repair
+========================================================
+
+eco-11 (commit 677acf2, stage 9_eco on eco-10) added a 400 um wire limit to
+repair_design, 20% slew and load margins, and a split of every net over
+eight loads (eight nets, 16 buffers). The limit put 4,634 buffers on 3,284
+nets, setup repair then started at -1.046 ns and ended at -0.439 ns, against
+-0.119 ns in eco-10, so the run was stopped before routing. Commit 5494cce
+drops the limit and keeps the margins and the split.
+
+29 eco-12: a third round, hold met and setup where it was
+=========================================================
+
+eco-12 (commit 5494cce, stage 9_eco on eco-10, 7 threads, run directly on
+build/flowC) kept the margins, the 20% slew and load margins and the split
+of nets over eight loads (eight nets, 16 buffers), without the wire limit.
+From its report::
+
+    stage          corner  setup WNS  setup TNS   hold WNS
+    before         slow       -0.536     -9.300      0.102
+    repaired       slow       -0.088     -0.244      0.294
+    repaired       fast        2.691      0.000      0.100
+    after          slow       -0.556    -10.552      0.241
+    after          typ         1.980      0.000      0.120
+    after          fast        2.785      0.000      0.038
+
+Hold now passes at every corner. An OpenSTA session on the round's slow
+extraction counted 41 slew and 8 capacitance misses against the Liberty
+limits (sign-off counted 77 and 95 on eco-9, run so-12c); no sign-off run
+was made on eco-12. Setup stayed where
+eco-10 left it. The worst paths end at FRAG0 and FRAG1 byte-mask pins
+(-0.556 ns from u_demod.write_word[1]) and claim-queue scan_entry registers
+(-0.388 ns), and on each of them nets that the repair had left short come
+back from the full route at 170 to 390 fF on single gates (_198871_
+o21ai_1, 209 fF and 3.1 ns of slew). Each round routes every net again, so
+the detours move from round to round, and the estimate of the repaired
+database (-0.088 ns) and its route (-0.556 ns) part by about 0.45 ns, as in
+eco-10. More rounds of this kind do not close setup. What is left for the
+next flow run: the demodulator's fragment-write logic placed next to the
+FRAG macros, or a register stage ahead of their byte-mask and enable pins;
+the claim queue's push_select fan-out; and an ECO route that keeps the
+untouched nets' wires.

@@ -8,8 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 odb=${1:-build/flow/3_place.odb}
-if [ -z "${1:-}" ] && [ -f build/flow/7_eco.odb ]; then
-  odb=build/flow/7_eco.odb
+if [ -z "${1:-}" ] && [ -f build/flow/9_eco.odb ]; then
+  odb=build/flow/9_eco.odb
 fi
 work=build/own/scan_shift
 mkdir -p "$work"

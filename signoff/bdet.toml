@@ -7,10 +7,10 @@ include = "signoff/bdet.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The ECO's database is the flow's last. -D final=6_final judges the routed
-# database before the ECO.
+# The last ECO round's database is the flow's last. -D final=6_final judges
+# the routed database before the ECO rounds.
 [vars]
-final = "7_eco"
+final = "9_eco"
 
 # The kit's main rules run on every sign-off run. Its extra rules ran as six
 # flat single-thread groups on the route-11b layout and five of them had not
