@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-12c.
+``signoff run signoff/bdet.toml --record``, here from run so-13.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -63,4 +63,10 @@ eco-7      706a4d1  ECO route     8, 92,272 logic    n/a       n/a       n/a    
 eco-8      586902e  ECO route     8, 92,272 logic    n/a       n/a       n/a        n/a       stopped  1,360,056   route.rst
 eco-9      805588d  ECO route     8, 92,272 logic    -1.02     -67.3     -0.09      0         0        1,360,056   route.rst
 so-12c     805588d  sign-off      8, 92,272 logic    -1.02     -67.3     -0.09      0         0        1,360,056   route.rst
+eco-10     3d9571c  ECO round 2   8, 92,272 logic    -0.54     -9.3      -0.00      0         0        1,360,056   route.rst
+eco-11     677acf2  ECO round 3   8, 92,272 logic    n/a       n/a       n/a        n/a       stopped  1,360,056   route.rst
+eco-12     5494cce  ECO round 3   8, 92,272 logic    -0.56     -10.6     0.04       0         0        1,360,056   route.rst
+eco-13     1bf3256  ECO round 1   8, 92,272 logic    -0.53     -14.9     0.02       0         0        1,360,056   route.rst
+clean-1    fe66436  make signoff  8, 92,272 logic    -1.32     -111.5    -0.05      0         0        1,360,056   route.rst
+so-13      fe66436  sign-off      8, 92,272 logic    -1.32     -111.5    -0.05      0         0        1,360,056   route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

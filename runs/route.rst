@@ -762,3 +762,79 @@ next flow run: the demodulator's fragment-write logic placed next to the
 FRAG macros, or a register stage ahead of their byte-mask and enable pins;
 the claim queue's push_select fan-out; and an ECO route that keeps the
 untouched nets' wires.
+
+30 clean-1 and so-13: make signoff from a clean checkout
+========================================================
+
+clean-1 cloned commit fe66436 into a new folder with an empty build folder
+and ran ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record``,
+while other runs shared the machine. It took 3 h 50 min (13,830 s): route
+52 minutes, the ECO 85 minutes, sign-off run so-13 about 45 minutes and the
+own checks about 50. Synthesis and the floorplan stages gave the same
+databases as build/flowC, byte for byte; global placement with eight threads
+gave another placement than route-12's thirteen, so every later figure
+differs from route-12, eco-9 and so-12c. The global route had no overflow
+(-1.266 ns setup on its estimates), the detailed route ended with no
+violation, and the ECO read::
+
+    stage          corner  setup WNS  setup TNS   hold WNS
+    before         slow       -4.344   -391.306     -0.051
+    before         fast        2.764      0.000     -0.176
+    after          slow       -1.315   -111.466      0.137
+    after          typ         1.823      0.000      0.006
+    after          fast        2.729      0.000     -0.052
+
+so-13's verdict::
+
+    SIGNOFF FAIL bdet (not signed off): 25 passed; failed: antenna; open:
+    slack, electrical; not applicable: lock, frozen, rebuilt, levels,
+    faults, record
+
+The antenna miss is dec_req_cand[3] on Metal3 at _223564_/B (ratio 385
+against 200). The ECO's three rounds of diodes had found 224, 19 and 2
+violations and check_antennas still listed this one net, which the
+three-round limit left in place (commit 1bf3256 allows five). Slack and
+electrical are in signoff/pending. lock reads N/A because the clone has no
+lock beside it. The make target exits with an error, as it must while the
+verdict is not a pass. The own checks all passed::
+
+    XCHECK PASS: 13 control outputs known in all 899 core cycles after reset
+    SCAN_SHIFT PASS: all 8 chains returned the pattern, lengths 2143 2144
+      2144 2143 2144 2144 136 352
+    IDLE_POWER PASS: idle 4.577 mW over workload 31.606 mW is 14.5% (limit 15%)
+    CLOCK_INSERTION PASS: core_clk 2.666 ns, axi_clk 2.192 ns, sample_clk
+      1.806 ns (limit 2.7 ns, slow corner)
+    SKY130 PASS (estimate): 12.5 ns met at every corner, setup WNS
+      ss_100C_1v60 1.997 ns, tt_025C_1v80 2.229 ns, ff_n40C_1v95 2.314 ns
+    REF_COMPARE PASS: 75 packet words equal cycle for cycle on +test=workload
+
+The sky130 script judges setup only. Its table also lists hold at -0.005
+ns (typical) and -0.025 ns (fast) on the synthesized netlist, which has no
+clock tree and no hold repair. runs/signoff.csv comes from so-13.
+
+31 eco-13: the one ECO script, first round on route-12's database
+=================================================================
+
+Commit 1bf3256 folds both ECO scripts into flow/eco.tcl, with its
+procedures in flow/eco_lib.tcl, so that the first round uses the later
+rounds' recipe: estimates scaled by corner, 0.15 ns and 0.10 ns margins, no
+buffer removal, nets of more than eight loads split, cells kept beside the
+macro pins they serve (join_output_fences in common.tcl), and up to five
+antenna rounds. eco-13 ran it directly on a copy of route-12's final
+database (build/flowT, 7 threads, 78 minutes), the input of eco-9. From its
+report::
+
+    stage          corner  setup WNS  setup TNS   hold WNS
+    before         slow       -2.733   -267.834     -0.011
+    repaired       slow       -0.035     -0.040      0.286
+    repaired       fast        2.771      0.000      0.100
+    after          slow       -0.532    -14.901      0.198
+    after          typ         1.890      0.000      0.106
+    after          fast        2.716      0.000      0.018
+
+It added 1,514 cells and resized 575. The route ended with no violation,
+and the antenna rounds found 218, 14, 1 and then no violations, so the
+fourth round, which the old limit of three did not allow, was needed.
+One round of the new recipe reached what took eco-9 and eco-10 two
+(-0.532 ns against -0.536 ns), with hold met at every corner. No sign-off
+run was made on eco-13.
