@@ -554,7 +554,10 @@ before each legalization. Left outside, legalization put such buffers across
 the inner macro from the channel, and the trial global route of that
 placement left 3,039 overflow with 62 nets across macros (run gr-12); with
 them joined it leaves none, and the route of the frozen netlist ends with no
-overflow and no router violation (run route-12).
+overflow and no router violation (run route-12). A cell that the fence's
+macro drives moves only as far as the fence and stays beside the pin, since
+at the centre of its registers it left the SRAM output driving up to 158 fF
+against its 64 fF (run eco-9).
 
 The sample FIFO, slot writer, candidate table and claim queue sit in the west
 band between the west pairs. The lanes and the lane sequencer fill the centre

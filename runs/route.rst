@@ -838,3 +838,23 @@ fourth round, which the old limit of three did not allow, was needed.
 One round of the new recipe reached what took eco-9 and eco-10 two
 (-0.532 ns against -0.536 ns), with hold met at every corner. No sign-off
 run was made on eco-13.
+
+32 place-9: placement of the fixed RTL
+======================================
+
+place-9 ran ``make place check-floorplan`` on commit 83943c0 (RTL of
+e1f3c7c) in a build folder of its own with eight threads, as ``make ci``
+does. The netlist differs from the frozen one, so every stage from
+synthesis on gave new databases. The floorplan and scan rules check failed
+on one region::
+
+    pass density: west_band at 0.538
+    pass density: centre_column at 0.450
+    FAIL density: east_band at 0.550, over 0.55
+    CHECK FLOORPLAN FAIL: 1 failures
+
+The east band read 0.508 after global placement and 0.549 on clean-1's
+placement of the frozen RTL, so the placement repair leaves it at the limit,
+and with the netlist of the fixed RTL (whose decoder lies in that band) it
+ends just over it. A run with two threads gave the same figures. ``make ci`` runs this check, so CI fails on
+it until the band's repair is made smaller or the band is given more room.
