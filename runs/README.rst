@@ -69,5 +69,6 @@ eco-12     5494cce  ECO round 3   8, 92,272 logic    -0.56     -10.6     0.04   
 eco-13     1bf3256  ECO round 1   8, 92,272 logic    -0.53     -14.9     0.02       0         0        1,360,056   route.rst
 clean-1    fe66436  make signoff  8, 92,272 logic    -1.32     -111.5    -0.05      0         0        1,360,056   route.rst
 so-13      fe66436  sign-off      8, 92,272 logic    -1.32     -111.5    -0.05      0         0        1,360,056   route.rst
+eco-14     83943c0  ECO round 2   8, 92,272 logic    n/a       n/a       n/a        0         stopped  1,360,056   route.rst
 place-9    83943c0  placement     8                  n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

@@ -858,3 +858,20 @@ placement of the frozen RTL, so the placement repair leaves it at the limit,
 and with the netlist of the fixed RTL (whose decoder lies in that band) it
 ends just over it. A run with two threads gave the same figures. ``make ci`` runs this check, so CI fails on
 it until the band's repair is made smaller or the band is given more room.
+
+33 eco-14: second round of the one script, lost at its outputs
+==============================================================
+
+eco-14 ran flow/eco.tcl as the second round (ECO_INPUT=7_eco) on eco-13's
+database in build/flowT with 13 threads. Its repair ended at -0.054 ns
+setup and +0.100 ns fast hold on its estimates, and its detailed route
+ended with no violation. Five antenna rounds found 131, 7, 1, 1 and 1
+violations, so one net stayed over the limit after every round: diodes
+alone do not mend it. The run then stopped 46 minutes in, at the slack
+lines before its outputs::
+
+    Error: eco.tcl, 103 can't read "repoport": no such variable
+
+flow/eco.tcl had been edited and restored while the run read it, which
+shifted the interpreter's place in the file. No database, extraction or
+routed slack came from eco-14. The script that ran is the committed one.
