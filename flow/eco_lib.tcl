@@ -227,7 +227,19 @@ proc eco_split_wide_nets {limit buffer} {
 # route that kept the untouched nets' wires (global_route -start_incremental
 # and -end_incremental, wires destroyed on the nets it touched) read over a
 # million router violations by the end of its first iteration on the
-# route-12 database (eco-2), where the full route had ended with none.
+# route-12 database (eco-2), where the full route had ended with none. With
+# unchanged cells locked, a route of only the touched nets (eco-15b, 880 of
+# 113,135 nets) stopped three times with DRT-1231 on pins beside the edits
+# (_362948_/SCD, _247581_/A1, ...), each time on other pins after the wires
+# round the last ones were taken up, and was given up.
+#
+# Antenna diodes are repaired on the global route first, as the route stage
+# does, and then after the detailed route until check_antennas finds no net,
+# for up to five rounds. repair_antennas's return value does not tell
+# whether a violation is left: eco-13 routed five rounds where the third had
+# found none. With the repair on the global route, the first detailed route
+# of a second round left 36 antenna violations against 131 without it
+# (eco-15a and eco-14).
 proc eco_route_all {report_dir prefix} {
   set block [ord::get_db_block]
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -245,16 +257,16 @@ proc eco_route_all {report_dir prefix} {
   }
   global_route -congestion_iterations 40 -critical_nets_percentage 0 \
     -congestion_report_file $report_dir/${prefix}_congestion.rpt -allow_congestion -verbose
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 
   set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
   set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 -droute_end_iter 30]
   detailed_route {*}$route_options
-  # Rerouted long nets can break antenna rules again. Three rounds of diodes
-  # and routing left one net over the limit in the clean-checkout run
-  # (dec_req_cand[3], ratio 385 against 200, 224, 19 and 2 violations before
-  # the rounds), so up to five follow.
   for {set round 0} {$round < 5} {incr round} {
-    if {![repair_antennas sg13g2_antennanp]} break
+    set nets_over [check_antennas]
+    puts "ECO antenna round $round: $nets_over nets over the limit"
+    if {$nets_over == 0} break
+    repair_antennas sg13g2_antennanp
     detailed_route {*}$route_options
   }
   check_antennas -report_file $report_dir/${prefix}_antennas.rpt

@@ -3,7 +3,9 @@
 # Project checks outside the sign-off command
 # ============================================================================
 
-OWN_CHECKS = xcheck scan-shift idle-power clock-insertion sky130 ref-compare
+# check-floorplan (starting utilization, region density, pins, scan and
+# layer rules on the placed database) is defined in the Makefile.
+OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion sky130 ref-compare
 
 SKY130_WORK    = $(abspath build/own/sky130)
 SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
