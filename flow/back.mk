@@ -85,7 +85,7 @@ $(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.hash
 	$(call RUN_TIME,$(1)_gds) \
 	  $(KLAYOUT) -rd def_file=$(BUILD)/$(1).def -rd gds_file=$(BUILD)/$(1).tmp.gds \
 	  > $(LOGS)/$(1)_gds.log 2>&1 || (tail -30 $(LOGS)/$(1)_gds.log; exit 1)
-	mv $(BUILD)/$(1).tmp.gds $@
+	mv $(BUILD)/$(1).tmp.gds $$@
 endef
 
 round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
