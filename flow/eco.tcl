@@ -64,7 +64,30 @@ foreach {corner r_scale c_scale} {slow 1.10 1.25 typ 1.0 1.0 fast 1.0 0.88} {
     -capacitance [expr {$signal_c * $c_scale}]
 }
 estimate_parasitics -placement
-foreach corner {slow typ fast} {
+
+# Every round routes all nets again, and the new route changes each net's
+# load: from eco-13's route to eco-15a's, nets over 50 fF kept their
+# capacitance at the median, and grew by 1.24 times at the 95th percentile
+# and 1.43 times at the 99th (6,901 nets). The repair therefore reads the
+# slow extraction with 1.25 times its capacitance, so that the drivers it
+# sizes still hold after the route. A third round with this guard band
+# took eco-15a's -0.474 ns to -0.054 ns (eco-16), where third rounds without
+# it went from -0.536 to -0.556 ns (eco-12) and from -0.279 to -0.714 ns
+# (clean-2). The typical and fast extractions, which hold reads, stay as
+# they are, and the report's repaired line reads the guarded slow corner.
+set guard_band 1.25
+set text [read [set channel [open ${extraction}_slow.spef]]]
+close $channel
+if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> slow_scale]} {
+  error "no capacitance unit in ${extraction}_slow.spef"
+}
+set channel [open $build_dir/${stage}_repair_slow.spef w]
+puts -nonewline $channel [regsub {\*C_UNIT [0-9.]+ PF} $text \
+  "*C_UNIT [expr {$slow_scale * $guard_band}] PF"]
+close $channel
+unset text
+read_spef -corner slow $build_dir/${stage}_repair_slow.spef
+foreach corner {typ fast} {
   read_spef -corner $corner ${extraction}_$corner.spef
 }
 
