@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-13.
+``signoff run signoff/bdet.toml --record``, here from run so-14.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -71,4 +71,11 @@ clean-1    fe66436  make signoff  8, 92,272 logic    -1.32     -111.5    -0.05  
 so-13      fe66436  sign-off      8, 92,272 logic    -1.32     -111.5    -0.05      0         0        1,360,056   route.rst
 eco-14     83943c0  ECO round 2   8, 92,272 logic    n/a       n/a       n/a        0         stopped  1,360,056   route.rst
 place-9    83943c0  placement     8                  n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+eco-15a    draft    ECO round 2   8, 92,272 logic    -0.47     -4.1      0.06       0         0        1,360,056   route.rst
+eco-15b    draft    ECO round 2   8, 92,272 logic    n/a       n/a       n/a        0         stopped  1,360,056   route.rst
+diode-1    draft    trial         8, 92,272 logic    n/a       n/a       n/a        n/a       n/a      1,360,056   route.rst
+strict-1   draft    antenna deck  8, 92,272 logic    n/a       n/a       n/a        n/a       7 nets   1,360,056   route.rst
+eco-16     draft    ECO round 3   8, 92,272 logic    -0.05     -0.4      0.03       0         0        1,360,056   route.rst
+clean-2    768019b  make signoff  8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
+so-14      768019b  sign-off      8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
