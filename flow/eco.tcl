@@ -73,8 +73,11 @@ estimate_parasitics -placement
 # sizes still hold after the route. A third round with this guard band
 # took eco-15a's -0.474 ns to -0.054 ns (eco-16), where third rounds without
 # it went from -0.536 to -0.556 ns (eco-12) and from -0.279 to -0.714 ns
-# (clean-2). The typical and fast extractions, which hold reads, stay as
-# they are, and the report's repaired line reads the guarded slow corner.
+# (clean-2); but a fourth round with it on clean-2's database went from
+# -0.714 to -0.957 ns and lost hold (eco-17), since the route also moves the
+# clock tree's nets. The typical and fast extractions, which hold reads,
+# stay as they are, and the report's repaired line reads the guarded slow
+# corner.
 set guard_band 1.25
 set text [read [set channel [open ${extraction}_slow.spef]]]
 close $channel

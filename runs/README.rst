@@ -78,4 +78,6 @@ strict-1   draft    antenna deck  8, 92,272 logic    n/a       n/a       n/a    
 eco-16     draft    ECO round 3   8, 92,272 logic    -0.05     -0.4      0.03       0         0        1,360,056   route.rst
 clean-2    768019b  make signoff  8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
 so-14      768019b  sign-off      8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
+eco-17     ad13fb4  ECO round 4   8, 90,147 logic    -0.96     -1.3      -0.19      0         0        1,357,690   route.rst
+eco-18     draft    ECO round 3   8, 90,147 logic    n/a       n/a       n/a        n/a       stopped  1,357,690   route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
