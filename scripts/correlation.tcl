@@ -7,8 +7,8 @@ source flow/common.tcl
 set ::clock_tree_built 1
 
 # CORR_DB        database in the build folder
-# CORR_SOURCE    route (global route as flow/route.tcl), guides (CORR_GUIDES)
-#                or extract (CORR_SPEF_SLOW and CORR_SPEF_FAST)
+# CORR_SOURCE    route (global route as flow/route.tcl), guides (CORR_GUIDES),
+#                placement or extract (CORR_SPEF_SLOW and CORR_SPEF_FAST)
 # CORR_RC        settings sourced after the kit's setRC.tcl, if any
 # CORR_NO_R      1 scales every wire and via resistance down to nothing
 # CORR_ENDPOINTS file of setup endpoints to report, else the worst 200
@@ -36,12 +36,12 @@ if {$no_r} {
   set tech [ord::get_db_tech]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-      set layer [$tech findLayer $name]
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+      set layer [$tech findLayer $layer_name]
       est::set_layer_rc_cmd $layer $scene 1e-3 [est::layer_capacitance $layer $scene]
     }
-    foreach name {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-      est::set_layer_rc_cmd [$tech findLayer $name] $scene 1e-9 0.0
+    foreach via_name {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+      est::set_layer_rc_cmd [$tech findLayer $via_name] $scene 1e-9 0.0
     }
   }
 }
@@ -55,6 +55,8 @@ if {$source eq "route"} {
   global_route -congestion_iterations 40 -critical_nets_percentage 0 -allow_congestion
   write_guides $out_dir/route.guide
   estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef
+} elseif {$source eq "placement"} {
+  estimate_parasitics -placement -spef_file $out_dir/estimate.spef
 } elseif {$source eq "guides"} {
   read_guides $::env(CORR_GUIDES)
   estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef
@@ -73,7 +75,7 @@ if {$source eq "route"} {
     read_spef -corner $corner $spef
   }
 } else {
-  error "CORR_SOURCE $source is not route, guides or extract"
+  error "CORR_SOURCE $source is not route, placement, guides or extract"
 }
 set load_seconds [expr {[clock seconds] - $start}]
 

@@ -190,6 +190,16 @@ def main():
         out.write("%-8s %14s %14.2f\n" % (cut, "", r_fit[cut]))
     out.write("rms residual C %.3f, R %.3f of the mean\n\n" % (c_error, r_error))
 
+    # the same against the guided lengths, which the estimate reads
+    guided_layers = ["g" + layer for layer in layers]
+    c_fit, c_error = fit(signal, guided_layers, "c")
+    r_fit, r_error = fit(signal, guided_layers + CUTS[:4], "r")
+    out.write("Extraction against guided length\n")
+    out.write("%-8s %14s %14s\n" % ("layer", "C (pF/um)", "R (ohm/um)"))
+    for layer in layers:
+        out.write("%-8s %14.4e %14.4f\n" % (layer, c_fit["g" + layer], r_fit["g" + layer]))
+    out.write("rms residual C %.3f, R %.3f of the mean\n\n" % (c_error, r_error))
+
     # routed against guided length
     out.write("Routed length over guided length, by layer (all nets over 20 um)\n")
     out.write("%-8s %12s %12s %8s\n" % ("layer", "routed (um)", "guided (um)", "ratio"))
@@ -198,6 +208,9 @@ def main():
         guided_sum = sum(row["g" + layer] for row in rows)
         out.write("%-8s %12.0f %12.0f %8.3f\n" % (layer, routed_sum, guided_sum,
                                                    routed_sum / max(guided_sum, 1.0)))
+    clock = [row for row in rows if row["use"] == "CLOCK"]
+    out.write("clock nets routed by layer (um): %s\n" % "  ".join(
+        "%s %.0f" % (layer, sum(row[layer] for row in clock)) for layer in layers))
     for use in ("SIGNAL", "CLOCK"):
         group = [row for row in rows if row["use"] == use]
         ratios = numpy.array([row["routed"] / max(row["guided"], 1.0) for row in group])
@@ -225,6 +238,10 @@ def main():
             e_sum = sum(row[name + "_c"] for row in group)
             c_ratio = numpy.array([row["c"] / max(row[name + "_c"], 1e-6) for row in group])
             r_ratio = numpy.array([row["r"] / max(row[name + "_r"], 1e-3) for row in group])
+            long = [row for row in group if row["routed"] > 200.0]
+            out.write("%s %s over 200 um: %d nets, extracted over estimated in sum C %.3f, R %.3f\n" % (
+                name, use, len(long), sum(row["c"] for row in long) / sum(row[name + "_c"] for row in long),
+                sum(row["r"] for row in long) / sum(row[name + "_r"] for row in long)))
             out.write("%s %s: %d nets, extracted over estimated C %.3f in sum, "
                       "quantiles C %s, R %s\n" % (
                           name, use, len(group), c_sum / e_sum,
