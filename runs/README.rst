@@ -80,4 +80,7 @@ clean-2    768019b  make signoff  8, 90,147 logic    -0.71     -4.9      -0.03  
 so-14      768019b  sign-off      8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
 eco-17     ad13fb4  ECO round 4   8, 90,147 logic    -0.96     -1.3      -0.19      0         0        1,357,690   route.rst
 eco-18     draft    ECO round 3   8, 90,147 logic    n/a       n/a       n/a        n/a       stopped  1,357,690   route.rst
+corr-1     draft    correlation   8, 90,147 logic    -3.79     -347.7    -0.14      n/a       n/a      1,357,690   correlation.rst
+corr-2     draft    correlation   8, 90,147 logic    -4.51     -1,346    -0.21      n/a       n/a      1,357,690   correlation.rst
+corr-3     f756294  correlation   8, 90,147 logic    -3.99     -706.1    -0.20      n/a       n/a      1,357,690   correlation.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

@@ -189,6 +189,9 @@ Global route, parasitics.tcl      6_final    -3.994      -706.080     -0.204    
 Extraction (7_eco_before)         6_final    -3.790      -347.718     -0.136      corr-1
 ================================  =========  ==========  ===========  ==========  =========
 
+The table of runs lists the extraction's figures under corr-1 and the
+estimates on 6_final under corr-2 and corr-3.
+
 On the 200 endpoints, the estimate minus the extraction was +1.649 ns on
 average with setRC.tcl (no endpoint within 0.25 ns) and is -0.033 ns with
 parasitics.tcl (median -0.057 ns, from -0.654 to +0.803 ns, 136 endpoints
