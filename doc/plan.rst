@@ -10,8 +10,11 @@ channelizer's sample stream, tests every slot that a tracked burst hops onto
 against 64 Doppler hypotheses, demodulates the claimed fragments at the
 winning hypothesis, rebuilds each packet from any three of its four fragments
 and sends the packet out as 64-bit words. The block is one flat level,
-``bdet``, on IHP SG13G2 at 118 MHz, with about 32,000 standard cells and seven
-RM_IHPSG13_1P_512x64_c2_bm_bist macros. The same RTL with the sky130 wrappers
+``bdet``, on IHP SG13G2 at 118 MHz, with about 90,000 logic cells at
+``LANES`` = 8 and seven RM_IHPSG13_1P_512x64_c2_bm_bist macros. The first
+estimate of 32,000 cells counted the lanes alone. The claim queue, the
+candidate table and the per-candidate state add about 6,500 flops, so the
+planned size is the synthesized one of change C3 (section 10.1). The same RTL with the sky130 wrappers
 is the synthesized reference at 80 MHz.
 
 The data flow is the following, in this order: sample FIFO, slot writer, slot
@@ -500,9 +503,12 @@ LANE_BUSY_CYCLES and TESTS_DONE give the figure test_cycles.
 10.1 Size
 ---------
 
-The core is sized from the synthesized cell area at the starting utilization
-of 52%, with buffers that synthesis leaves removed. The derivation is given in
-the following table (synthesis of the frozen RTL, commit 90a41df, LANES = 8).
+The core was sized once, from the frozen RTL's synthesized cell area at a
+starting utilization of 52% with the buffers that synthesis leaves removed,
+and the floorplan takes the outline by number since. Cells that later RTL
+changes add raise the starting utilization instead, and the floorplan check
+fails above 54%. The derivation is given in the following table (synthesis
+of the frozen RTL, commit 90a41df, LANES = 8).
 
 =============================  ==================================
 Quantity                       Value
@@ -651,7 +657,6 @@ e1f3c7c  The decoder neither releases nor clears the flags    Failing test: the 
 
 The change adds one register and an AND term on the release and the flag
 clear. Every layout figure up to run eco-16, place-9 aside, comes from the
-netlist of the frozen commit. The flow ran again from synthesis on the
-changed RTL in run clean-2: its synthesized cell area (1,357,690 um2) sizes
-the core at 52% to 2,546.40 x 1,818.18 um, in a die of 2,586.72 x 1,863.54
-um, 1.44 um narrower than the frozen outline.
+netlist of the frozen commit. Run clean-2 sized its core from the changed
+RTL's area, 1.44 um narrower than the frozen outline (2,546.40 x 1,818.18
+um). Later runs take the frozen outline by number (section 10.1).

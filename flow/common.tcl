@@ -15,8 +15,9 @@ file mkdir $report_dir
 # Floorplan rules
 # ============================================================================
 
-set start_utilization 0.52
-set aspect_ratio      1.4
+set die_outline_um    {2588.16 1863.54}
+set core_outline_um   {2547.84 1818.18}
+set utilization_limit 0.54
 set pair_channel_um   80.0
 
 # Rows are cut this far around every macro, which keeps cells off the pin
@@ -60,15 +61,22 @@ proc open_stage {db_name} {
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
   set_thread_count $threads
 
-  define_corners slow fast
-  read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner slow $::sram_dir/lib/${::sram_master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty -corner fast $::sram_dir/lib/${::sram_master}_fast_1p32V_m55C.lib
+  # The typical corner is loaded for its limits. The SRAM's input slew limit
+  # is tighter there than at the slow corner (FRAG1 A_DIN, so-14).
+  define_corners slow typ fast
+  foreach {corner cells sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $::platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $::sram_dir/lib/${::sram_master}_$sram.lib
+  }
 
   read_db $::build_dir/$db_name
   read_sdc flow/bdet.sdc
   source $::platform_dir/setRC.tcl
+  source flow/parasitics.tcl
 
   # the kit's own list, which ORFS applies only in its own stages
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Die, core, rows and tracks from the synthesized area
+# Die, core, rows and tracks
 # ============================================================================
 
 source flow/common.tcl
@@ -39,21 +39,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site       [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-
-# core area = (cell area + macro area) / 0.52, at a 1.4:1 outline
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$core_height * $aspect_ratio}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# The outline is fixed at the RTL freeze, where the frozen netlist filled the
+# core to 52% (5,308 sites by 481 rows). RTL changes after the freeze move the
+# starting utilization instead of the outline.
+lassign $core_outline_um core_width core_height
 
 # The margin holds the TopMetal1/Metal5 ring (2 um offset, two 5 um rings,
 # 2 um apart, 14 um in all) and 6 um for the pins to escape, 20 um in all. It
 # is rounded up to whole sites in x (42) and whole rows in y (6), since the
 # rows start on a row boundary of the die.
+set site       [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set margin_x [expr {ceil(20.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(20.0 / $row_height) * $row_height}]
 

@@ -41,10 +41,8 @@ proc pass {rule message} {
 # Starting utilization
 # ============================================================================
 
-# The core is sized from the synthesized area, and snapping it to whole rows
-# and sites moves the ratio by less than 0.5 points.
-set utilization_tolerance 0.005
-
+# The outline is fixed at the freeze. Cells that later RTL changes add raise
+# the starting utilization, up to the limit that the regions' density allows.
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $floorplan_db
 set start_block [[$start_db getChip] getBlock]
@@ -55,12 +53,28 @@ foreach inst [$start_block getInsts] {
   set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set start_core [$start_block getCoreArea]
-set measured [expr {$instance_area / ([$start_core dx] * double([$start_core dy]))}]
-if {abs($measured - $start_utilization) > $utilization_tolerance} {
-  fail utilization [format "%.4f at start, not %.2f +- %.3f" \
-    $measured $start_utilization $utilization_tolerance]
+set start_die  [$start_block getDieArea]
+set outline [list [expr {[$start_die dx] / double($units)}] [expr {[$start_die dy] / double($units)}] \
+  [expr {[$start_core dx] / double($units)}] [expr {[$start_core dy] / double($units)}]]
+set expected [concat $die_outline_um $core_outline_um]
+set outline_ok 1
+foreach value $outline target $expected {
+  if {abs($value - $target) > 0.001} {
+    set outline_ok 0
+  }
+}
+if {$outline_ok} {
+  pass outline [format "die %.2f x %.2f um, core %.2f x %.2f um" {*}$outline]
 } else {
-  pass utilization [format "%.4f at start" $measured]
+  fail outline [format "die %.2f x %.2f um, core %.2f x %.2f um, not die %.2f x %.2f, core %.2f x %.2f" \
+    {*}$outline {*}$expected]
+}
+
+set measured [expr {$instance_area / ([$start_core dx] * double([$start_core dy]))}]
+if {$measured > $utilization_limit} {
+  fail utilization [format "%.4f at start, over %.2f" $measured $utilization_limit]
+} else {
+  pass utilization [format "%.4f at start, limit %.2f" $measured $utilization_limit]
 }
 
 read_db $placed_db

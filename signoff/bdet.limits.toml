@@ -97,3 +97,9 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_test_cycles"
 max    = 2048
+
+# outline fixed at RTL freeze: die 2,588.16 x 1,863.54 um, 1.4 : 1 core
+# from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4823140
