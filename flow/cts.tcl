@@ -21,12 +21,6 @@ set leaf_diameter   60
 set buffer_distance 400
 set delay_cell      sg13g2_dlygate4sd3_1
 
-# Tree nets above the leaves are routed on Metal4 and Metal5, so the clock
-# estimate takes those layers' RC. The kit's default clock RC has nearly four
-# times the resistance, and a tree balanced on it came out skewed at global
-# route.
-set_wire_rc -clock -layers {Metal4 Metal5}
-
 # The Liberty fanout limit of 8 holds on clock nets too, so an SRAM leaf
 # buffer may only join a tree net that still has room.
 set max_fanout 8
@@ -77,6 +71,25 @@ proc insert_driver {net loads master name x y} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   return $buffer
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # ============================================================================
@@ -167,6 +180,130 @@ foreach inst [$block getInsts] {
 puts "tree nets split with $split_buffers buffers"
 
 # ============================================================================
+# Tree buffers on their nearest driver
+# ============================================================================
+
+# The builder clusters buffers as if wires could cross the macros north to
+# south, which only Metal5 can. In clean-2 a buffer west of FRAG1 fed leaf
+# buffers in the FRAG channel and south of FRAG0, and the routed net came to
+# 0.46 pF and 0.26 ns of wire, the latest core_clk sinks of the block. A
+# buffer that its driver reaches only around a macro moves to the driver of
+# the same level and branch with the shortest route to it, while that driver
+# has room. Moving every load to its nearest driver slowed the trunk by 0.35
+# ns (run cts-10).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc macro_detour {x1 y1 x2 y2} {
+  set low_x  [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y  [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  set detour 0
+  foreach box $::macro_boxes {
+    lassign $box macro_x0 macro_y0 macro_x1 macro_y1
+    if {$low_y > $macro_y0 || $high_y < $macro_y1} continue
+    if {$low_x < $macro_x0 || $high_x > $macro_x1} continue
+    set detour [expr {max($detour, 2 * min($low_x - $macro_x0, $macro_x1 - $high_x))}]
+  }
+  return $detour
+}
+
+proc route_distance {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2) + [macro_detour $x1 $y1 $x2 $y2]}]
+}
+
+# Level of each tree buffer below its branch root (a clock port or a gate
+# output), keyed by instance name.
+proc tree_levels {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port {core_clk axi_clk sample_clk} {
+    lappend roots [list [[$block findBTerm $port] getNet] $port]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend roots [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+    }
+  }
+  set levels {}
+  foreach root $roots {
+    lassign $root net branch
+    set frontier [list $net]
+    set depth 0
+    while {[llength $frontier]} {
+      incr depth
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] getName] ni $::clock_buffers} continue
+          dict set levels [$inst getName] [list $branch $depth]
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $levels
+}
+
+set levels [tree_levels]
+set drivers_at {}
+dict for {name level} $levels {
+  dict lappend drivers_at $level [$block findInst $name]
+}
+
+set moved_loads 0
+set saved_um 0.0
+dict for {name level} $levels {
+  lassign $level branch depth
+  if {$depth < 2} continue
+  set inst  [$block findInst $name]
+  set input [$inst findITerm A]
+  set net   [$input getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set parent [$driver getInst]
+  set parent_level [list $branch [expr {$depth - 1}]]
+  if {![dict exists $drivers_at $parent_level]} continue
+
+  lassign [$input getAvgXY] found x y
+  lassign [[$parent findITerm X] getAvgXY] found parent_x parent_y
+  if {[macro_detour $x $y $parent_x $parent_y] == 0} continue
+  set current [route_distance $x $y $parent_x $parent_y]
+  set best $parent
+  set best_distance $current
+  foreach candidate [dict get $drivers_at $parent_level] {
+    set output [$candidate findITerm X]
+    if {[$output getNet] eq "NULL" || [sink_count [$output getNet]] >= $max_fanout} continue
+    lassign [$output getAvgXY] found candidate_x candidate_y
+    set distance [route_distance $x $y $candidate_x $candidate_y]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq $parent || $current - $best_distance < [dbu 100.0]} continue
+  puts [format "moved %s from %s to %s, %.0f to %.0f um" $name [$parent getName] [$best getName] \
+    [um $current] [um $best_distance]]
+  $input disconnect
+  $input connect [[$best findITerm X] getNet]
+  incr moved_loads
+  set saved_um [expr {$saved_um + [um [expr {$current - $best_distance}]]}]
+}
+puts [format "tree buffers moved to a nearer driver: %d, %.0f um of route saved" $moved_loads $saved_um]
+
+# ============================================================================
 # Root buffer
 # ============================================================================
 
@@ -189,25 +326,6 @@ foreach iterm [[$clock_port getNet] getITerms] {
 # ============================================================================
 # SRAM clock pins onto the register tree
 # ============================================================================
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 # Leaf nets below a net, through the tree's buffers only.
 proc leaf_nets {net} {
@@ -425,6 +543,54 @@ foreach clock {core_clk axi_clk} {
 }
 
 # ============================================================================
+# sample_clk registers balanced
+# ============================================================================
+
+# sample_clk's ungated registers hang on the buffer under the port beside the
+# storage gate, and ran 0.85 ns ahead of the port registers' mean (so-14)
+# where sign-off allows 0.75 ns. Their delay goes in on their own leaf nets,
+# below the shared buffer, so the storage branch keeps its latency.
+set sample_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set mean [mean_latency $latencies sample_clk slow]
+  set early {}
+  dict for {pin corners} [dict get $latencies sample_clk] {
+    set time [expr {[dict get $corners slow] * 1e9}]
+    if {$time < $mean - 0.2} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] [list $iterm $time]
+    }
+  }
+  if {![dict size $early]} break
+  dict for {net_name members} $early {
+    set loads {}
+    set times {}
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member iterm time
+      lappend loads $iterm
+      lappend times $time
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $loads]
+    set gap [expr {$mean - [tcl::mathfunc::min {*}$times]}]
+    set stages [expr {max(1, int(round($gap / $balance_stage_ns)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_driver [[lindex $loads 0] getNet] $loads $balance_buffer \
+        clkbuf_sample_$sample_delays [expr {$x / $count}] [expr {$y / $count}]
+      incr sample_delays
+    }
+  }
+  join_output_fences
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # axi_clk balanced to core_clk
 # ============================================================================
 
@@ -595,6 +761,8 @@ foreach clock {core_clk axi_clk} {
   puts $report [format "%-36s %8.3f ns" "$clock latest before balancing" $unbalanced_max($clock)]
   puts $report [format "%-36s %8.3f to %.3f ns" "$clock branch latest, slow" {*}$balanced_range($clock)]
 }
+puts $report [format "%-36s %8d" "tree buffers moved nearer" $moved_loads]
+puts $report [format "%-36s %8d" "sample_clk leaf delay buffers" $sample_delays]
 puts $report [format "%-36s %8d" "axi_clk root delay cells" $axi_delays]
 puts $report [format "%-36s %8.3f ns" "core_clk crossing registers, slow" \
   [mean_latency $latencies core_clk slow $crossing]]

@@ -16,6 +16,7 @@ read_liberty $srams/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
