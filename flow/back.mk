@@ -14,9 +14,10 @@ VIEWS    = $(BUILD)/views
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
 
-.PHONY: cts route final eco views
+.PHONY: cts grt route final eco views
 
 cts:   $(BUILD)/4_cts.odb
+grt:   $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 eco:   $(BUILD)/$(ECO_LAST).odb $(BUILD)/$(ECO_LAST).gds
@@ -37,7 +38,8 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 endef
 
 $(eval $(call back_stage,4_cts,cts,3_place.odb))
-$(eval $(call back_stage,5_route,route,4_cts.odb))
+$(eval $(call back_stage,5_1_grt,global_route,4_cts.odb))
+$(eval $(call back_stage,5_route,detail_route,5_1_grt.odb))
 
 # ============================================================================
 # Fill, final database and GDS

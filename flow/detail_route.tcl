@@ -16,15 +16,20 @@ read_guides $build_dir/5_1_grt.guide
 # Detailed route
 # ============================================================================
 
-# A bounded number of router iterations gives a complete, if not clean,
-# database in a known time. The flow's route stage runs 30 (flow/route.tcl).
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 30}]
+# The router stops after 30 of its 64 iterations, which bounds the run time
+# where congestion leaves violations that later iterations seldom clear.
 set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
-
 set start [clock seconds]
 set drc_report $report_dir/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations
+set route_options [list -output_drc $drc_report -verbose 1 -droute_end_iter 30]
 
+detailed_route {*}$route_options
+
+# The detailed route can break antenna rules that the global route met. One
+# more round of diodes and routing takes them out.
+if {[repair_antennas sg13g2_antennanp]} {
+  detailed_route {*}$route_options
+}
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 set violations [drt::detailed_route_num_drvs]
 
@@ -33,7 +38,6 @@ set violations [drt::detailed_route_num_drvs]
 # ============================================================================
 
 set report [open $report_dir/5_route.rpt w]
-puts $report [format "%-28s %8d" "router iterations" $iterations]
 puts $report [format "%-28s %8d" "router violations" $violations]
 puts $report [format "%-28s %8d s" "detailed route" [expr {[clock seconds] - $start}]]
 close $report
