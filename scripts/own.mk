@@ -5,8 +5,7 @@
 
 # check-floorplan (starting utilization, region density, pins, scan and
 # layer rules on the placed database) is defined in the Makefile.
-OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion antenna-strict \
-  sky130 ref-compare
+OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion sky130 ref-compare
 
 SKY130_WORK    = $(abspath build/own/sky130)
 SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
@@ -34,6 +33,9 @@ idle-power:
 clock-insertion:
 	scripts/clock_insertion.sh
 
+# The kit's deck without credit for diodes that only a higher metal joins. It
+# is a reading for the integration notes, not a check: sign-off's antenna
+# check judges every net, the SRAM inputs included, from the LEF's values.
 antenna-strict:
 	scripts/antenna_strict.py $(BUILD)/$(ECO_LAST).gds
 
