@@ -56,6 +56,18 @@ estimate_parasitics -global_routing
 report_slack $report global {slow typ fast}
 
 # ============================================================================
+# Antennas
+# ============================================================================
+
+# Diodes go in on the global route, ahead of the timing repair, so that the
+# repair sees their load and the nets that their reroute moved. Put in after
+# it, they took fast-corner hold from +0.050 to -0.085 ns (cts-12 at global
+# route). The detailed route repairs what is left.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+estimate_parasitics -global_routing
+report_slack $report antennas {slow typ fast}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -65,6 +77,21 @@ report_slack $report global {slow typ fast}
 # database's extraction (runs/correlation.rst) and leave the ECO little.
 set setup_margin 0.10
 set hold_margin  0.05
+
+# The tree's cells stay where the clock tree stage put them. Legalizing the
+# first repair moved cells up to 299 um and took hold from -0.04 to -0.43 ns
+# at the slow corner (run cts-12 at global route).
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match axi_clk_delay_* $name] \
+    || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -83,16 +110,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 estimate_parasitics -global_routing
 report_slack $report timing {slow typ fast}
 check_placement -verbose
-
-# ============================================================================
-# Antennas
-# ============================================================================
-
-# Diodes go in on the global route, where each repair round only moves the
-# nets that it touches. The detailed route repairs what is left.
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-estimate_parasitics -global_routing
-report_slack $report antennas {slow typ fast}
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 set overflow [route_overflow $report_dir/5_1_congestion_timing.rpt]
 puts $report [format "%-28s %8d" "overflow after repair" $overflow]
