@@ -52,9 +52,6 @@ global_route -congestion_iterations 40 -critical_nets_percentage 0 \
   -congestion_report_file $congestion -allow_congestion -verbose
 puts $report [format "%-28s %8d" "global route overflow" [route_overflow $congestion]]
 
-estimate_parasitics -global_routing
-report_slack $report global {slow typ fast}
-
 # ============================================================================
 # Antennas
 # ============================================================================
@@ -62,10 +59,13 @@ report_slack $report global {slow typ fast}
 # Diodes go in on the global route, ahead of the timing repair, so that the
 # repair sees their load and the nets that their reroute moved. Put in after
 # it, they took fast-corner hold from +0.050 to -0.085 ns (cts-12 at global
-# route). The detailed route repairs what is left.
+# route). The repair runs before any estimate, since an estimate ahead of it
+# stopped the next one with EST-0104 (grt-1). The detailed route repairs
+# what is left.
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+
 estimate_parasitics -global_routing
-report_slack $report antennas {slow typ fast}
+report_slack $report global {slow typ fast}
 
 # ============================================================================
 # Repair
