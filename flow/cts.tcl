@@ -502,6 +502,43 @@ proc branch_latencies {clock} {
 set ::clock_tree_built 1
 read_sdc flow/bdet.sdc
 
+# The latest branch sets the insertion that every other branch is padded up
+# to. Its root pin moves up the trunk a level at a time, past the buffer that
+# drove it, while that net has room and the branch gains more than 20 ps.
+set lifted_branches 0
+for {set round 0} {$round < 8} {incr round} {
+  set branch_times [branch_latencies core_clk]
+  set latest_pin ""
+  set latest 0.0
+  dict for {pin time} $branch_times {
+    if {$time > $latest} {
+      set latest $time
+      set latest_pin $pin
+    }
+  }
+  set lower [$latest_pin getNet]
+  set driver [driver_of $lower]
+  if {$driver eq ""} break
+  set buffer [$driver getInst]
+  if {[[$buffer getMaster] getName] ni $clock_buffers || [$buffer getName] eq $root_instance} break
+  set upper [[$buffer findITerm A] getNet]
+  if {[sink_count $upper] >= $max_fanout} break
+
+  $latest_pin disconnect
+  $latest_pin connect $upper
+  estimate_parasitics -placement
+  set moved [dict get [branch_latencies core_clk] $latest_pin]
+  if {$moved > $latest - 0.02} {
+    $latest_pin disconnect
+    $latest_pin connect $lower
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "branch %s lifted above %s: %.3f to %.3f ns" \
+    [[$latest_pin getInst] getName] [$buffer getName] $latest $moved]
+  incr lifted_branches
+}
+
 # Without the builder's padding the ungated core registers and the small
 # gated branches run up to 0.7 ns ahead of the combiner's and demodulator's,
 # and the ungated axi_clk registers 0.5 ns ahead of its gated ones. Buffers
@@ -762,6 +799,7 @@ foreach clock {core_clk axi_clk} {
   puts $report [format "%-36s %8.3f to %.3f ns" "$clock branch latest, slow" {*}$balanced_range($clock)]
 }
 puts $report [format "%-36s %8d" "tree buffers moved nearer" $moved_loads]
+puts $report [format "%-36s %8d" "latest branches lifted" $lifted_branches]
 puts $report [format "%-36s %8d" "sample_clk leaf delay buffers" $sample_delays]
 puts $report [format "%-36s %8d" "axi_clk root delay cells" $axi_delays]
 puts $report [format "%-36s %8.3f ns" "core_clk crossing registers, slow" \
