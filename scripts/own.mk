@@ -6,12 +6,13 @@
 # check-floorplan (starting utilization, region density, pins, scan and
 # layer rules on the placed database) is defined in the Makefile.
 OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion antenna-strict \
-  sky130 ref-compare
+  sky130 sky130-bench ref-compare
 
-SKY130_WORK    = $(abspath build/own/sky130)
-SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
+SKY130_WORK     = $(abspath build/own/sky130)
+SKY130_NETLIST  = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
+SKY130_BUFFERED = build/own/sky130/bdet_sky130.v
 
-.PHONY: own-checks $(OWN_CHECKS) sky130-synth
+.PHONY: own-checks $(OWN_CHECKS) sky130-synth sky130-netlist
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -45,8 +46,14 @@ sky130-synth:
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/sky130/config.mk) \
 	  WORK_HOME=$(SKY130_WORK) NUM_CORES=2 synth
 
-sky130: sky130-synth
-	flow/sky130/timing.sh $(SKY130_NETLIST)
+sky130-netlist: sky130-synth
+	flow/sky130/buffer.sh $(SKY130_NETLIST)
 
-ref-compare: sky130-synth
-	scripts/ref_compare.sh build/flow/1_synth.v $(SKY130_NETLIST)
+sky130: sky130-netlist
+	flow/sky130/timing.sh $(SKY130_BUFFERED)
+
+sky130-bench: sky130-netlist
+	scripts/ref_bench.sh $(SKY130_BUFFERED)
+
+ref-compare: sky130-netlist
+	scripts/ref_compare.sh build/flow/1_synth.v $(SKY130_BUFFERED)

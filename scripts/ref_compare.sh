@@ -11,7 +11,6 @@ ihp_netlist=${1:-build/flow/1_synth.v}
 sky130_netlist=${2:-build/own/sky130/bdet_sky130.v}
 test=${TEST:-workload}
 work=${WORK:-build/own/ref_compare}
-mkdir -p "$work" build/own/cells
 
 fail() {
   echo "REF_COMPARE FAIL: $1"
@@ -21,62 +20,10 @@ fail() {
 [ -s "$ihp_netlist" ] || fail "no IHP netlist at $ihp_netlist"
 [ -s "$sky130_netlist" ] || fail "no sky130 netlist at $sky130_netlist"
 
-# ============================================================================
-# Cell and macro models
-# ============================================================================
+source scripts/ref_compare_build.sh
 
-ihp_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sky130_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-
-if [ ! build/own/cells/ihp_cells.v -nt "$ihp_lib" ]; then
-  yosys -q -p "read_liberty -ignore_miss_func $ihp_lib; write_verilog -noattr build/own/cells/ihp_cells.v" \
-    > "$work/cells.log" 2>&1 || fail "Yosys could not read the IHP Liberty"
-fi
-if [ ! build/own/cells/sky130_cells.v -nt "$sky130_lib" ]; then
-  yosys -q -p "read_liberty -ignore_miss_func $sky130_lib; write_verilog -noattr build/own/cells/sky130_cells.v" \
-    > "$work/cells.log" 2>&1 || fail "Yosys could not read the sky130 Liberty"
-fi
-
-ihp_srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-
-# The OpenRAM model prints every access and drives its output unknown after
-# each rising edge. The run-time copy is silent and fills those unknowns with
-# zeros, or with ones under +x_ones, so that a two-state simulator can show
-# whether they ever reach the packets.
-sky130_sram=build/own/cells/sky130_sram.v
-openram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-if [ ! "$sky130_sram" -nt "$openram" ] || [ ! "$sky130_sram" -nt scripts/ref_compare.sh ]; then
-  sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
-    -e "s/= 32'bx;/= {32{x_fill}};/" \
-    -e 's/^  reg  csb0_reg;/  bit x_fill = $test$plusargs("x_ones");\n  reg  csb0_reg;/' \
-    "$openram" > "$sky130_sram"
-fi
-[ "$(grep -c 'x_fill' "$sky130_sram")" -eq 3 ] || fail "the sky130 SRAM model no longer has the expected form"
-
-# ============================================================================
-# Builds
-# ============================================================================
-
-# A build is kept while it is newer than every file that it was made from.
-verilate() {
-  local name=$1
-  shift
-  local program=$work/$name/Vref_compare_tb
-  local stale=0
-  for source in scripts/ref_compare_tb.sv tb/bdet_tb.sv scripts/scan_shift_cells.v "$@"; do
-    [ "$program" -nt "$source" ] || stale=1
-  done
-  [ $stale -eq 1 ] || return 0
-  timeout 3600 verilator --binary --timing -j 2 --top-module ref_compare_tb --timescale 1ns/1ps \
-    --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --Mdir "$work/$name" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-    scripts/ref_compare_tb.sv tb/bdet_tb.sv scripts/scan_shift_cells.v "$@" \
-    > "$work/$name.build.log" 2>&1 || fail "Verilator could not build the $name netlist, see $work/$name.build.log"
-}
-
-verilate ihp "$ihp_netlist" build/own/cells/ihp_cells.v \
-  "$ihp_srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$ihp_srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-verilate sky130 "$sky130_netlist" build/own/cells/sky130_cells.v "$sky130_sram"
+verilate ihp "$ihp_netlist" "${ihp_models[@]}"
+verilate sky130 "$sky130_netlist" "${sky130_models[@]}"
 
 # ============================================================================
 # Runs
@@ -92,6 +39,7 @@ run() {
     > "$work/$name.log" 2>&1
 }
 
+rm -f "$work"/ihp.packets "$work"/sky130_*.packets "$work"/ihp.log "$work"/sky130_*.log
 run ihp ihp &
 run sky130_zeros sky130 +verilator+rand+reset+0 &
 run sky130_ones sky130 +verilator+rand+reset+1 +x_ones &

@@ -7,29 +7,18 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-synthesized=${1:-build/own/sky130/results/sky130hd/bdet_sky130/base/1_2_yosys.v}
-netlist=build/own/sky130/bdet_sky130.v
+netlist=${1:-build/own/sky130/bdet_sky130.v}
 sdc=${SDC:-flow/sky130/bdet.sdc}
 period=$(awk '$1 == "set" && $2 == "core_period" { print $3 }' "$sdc")
 work=build/own/sky130/timing
 report=$work/timing.rpt
 mkdir -p "$work"
 
-if [ ! -s "$synthesized" ]; then
-  echo "SKY130 FAIL: no synthesized netlist at $synthesized"
+if [ ! -s "$netlist" ]; then
+  echo "SKY130 FAIL: no buffered netlist at $netlist"
   exit 1
 fi
 
-# ============================================================================
-# Fanout buffering
-# ============================================================================
-
-NETLIST=$synthesized BUFFERED=$netlist SDC=$sdc \
-  timeout 1800 openroad -no_init -no_splash -threads 2 -exit flow/sky130/buffer.tcl > "$work/buffer.log" 2>&1
-if [ $? -ne 0 ] || [ ! -s "$netlist" ]; then
-  echo "SKY130 FAIL: fanout buffering failed, see $work/buffer.log"
-  exit 1
-fi
 cells=$(grep -c "^ *sky130_fd_sc_hd__" "$netlist")
 
 # ============================================================================
