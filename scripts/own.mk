@@ -5,8 +5,8 @@
 
 # check-floorplan (starting utilization, region density, pins, scan and
 # layer rules on the placed database) is defined in the Makefile.
-OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion antenna-strict \
-  sky130 sky130-bench ref-compare
+OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion clock-gates \
+  antenna-strict sky130 sky130-bench ref-compare
 
 SKY130_WORK     = $(abspath build/own/sky130)
 SKY130_NETLIST  = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
@@ -34,6 +34,9 @@ idle-power:
 
 clock-insertion:
 	scripts/clock_insertion.sh
+
+clock-gates:
+	scripts/clock_gates.sh
 
 antenna-strict:
 	scripts/antenna_strict.py $(BUILD)/$(ECO_LAST).gds
