@@ -81,13 +81,17 @@ problems=()
 gates=0
 while read -r _ path _ idle _ _ _; do
   gates=$((gates + 1))
-  if [[ $path =~ $still_in_idle ]] && [ "$idle" -ne 0 ]; then
+  if ! [[ $idle =~ ^[0-9]+$ ]]; then
+    problems+=("unread count line for $path")
+  elif [[ $path =~ $still_in_idle ]] && [ "$idle" -ne 0 ]; then
     problems+=("${path%.probe} gave $idle edges in idle")
   fi
 done < <(grep '^CLOCK_GATE ' "$work/idle.log")
 
 while read -r _ path _ _ _ gated _ clocked; do
-  if [ "$clocked" -eq 0 ]; then
+  if ! [[ $gated =~ ^[0-9]+$ && $clocked =~ ^[0-9]+$ ]]; then
+    problems+=("unread count line for $path")
+  elif [ "$clocked" -eq 0 ]; then
     problems+=("${path%.probe} saw no clock edge in test mode")
   elif [ "$gated" -ne "$clocked" ]; then
     problems+=("${path%.probe} passed $gated of $clocked edges in test mode")
