@@ -80,4 +80,12 @@ clean-2    768019b  make signoff  8, 90,147 logic    -0.71     -4.9      -0.03  
 so-14      768019b  sign-off      8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
 eco-17     ad13fb4  ECO round 4   8, 90,147 logic    -0.96     -1.3      -0.19      0         0        1,357,690   route.rst
 eco-18     draft    ECO round 3   8, 90,147 logic    n/a       n/a       n/a        n/a       stopped  1,357,690   route.rst
+tests-1    draft    sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-2    8f54825  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-3    2c0f8a7  clock gates   8, RTL             n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-4    2c0f8a7  clock gates   8, RTL mutant 6    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-5    8f54825  ref compare   8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-6    2c0f8a7  sign-off      8, RTL             n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-7    2c0f8a7  sky130 bench  8, one gate off    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-8    440ccae  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
