@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # clock_gates.sh
-# Clock gates shut in idle and open in test mode
+# Clock gates shut in idle, open in test mode
 # ============================================================================
 
 set -u

@@ -1,6 +1,6 @@
 // ============================================================================
 // clock_gates_tb.sv
-// Block testbench with an edge count at every clock gate
+// Block testbench with edge counts at every clock gate
 // ============================================================================
 
 `timescale 1ns/1ps

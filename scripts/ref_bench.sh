@@ -35,13 +35,18 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 mkdir -p "$work/bench"
 rm -f "$work"/bench/*.log "$work"/bench/*.packets "$work"/bench/*.seconds
 
+# +test=workload from all ones is test-workload_ones
+run_name() {
+  echo "$(echo "${1#+}" | sed 's/ +/,/g; s/=/-/g')_$2"
+}
+
 run() {
   local plusargs=$1
-  local start=$2
+  local fill=$2
   local name
-  name=$(echo "${plusargs#+}" | sed 's/ +/,/g; s/=/-/g')_$start
+  name=$(run_name "$plusargs" "$fill")
   local extra=(+verilator+rand+reset+0)
-  [ "$start" = ones ] && extra=(+verilator+rand+reset+1 +x_ones)
+  [ "$fill" = ones ] && extra=(+verilator+rand+reset+1 +x_ones)
   local begin=$SECONDS
   # shellcheck disable=SC2086
   timeout 3600 "$work/sky130/Vref_compare_tb" $plusargs +period_ns="$period_ns" \
@@ -71,7 +76,7 @@ passed=0
 failed=()
 for plusargs in "${runs[@]}"; do
   for fill in zeros ones; do
-    name=$(echo "${plusargs#+}" | sed 's/ +/,/g; s/=/-/g')_$fill
+    name=$(run_name "$plusargs" "$fill")
     log=$work/bench/$name.log
     read -r status seconds < "$work/bench/$name.seconds"
     last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
