@@ -88,4 +88,5 @@ tests-5    8f54825  ref compare   8, 103,828 sky130  n/a       n/a       n/a    
 tests-6    2c0f8a7  sign-off      8, RTL             n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 tests-7    2c0f8a7  sky130 bench  8, one gate off    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 tests-8    440ccae  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-9    faaf70e  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

@@ -136,6 +136,8 @@ tests-7  2c0f8a7  sky130-bench and ref-compare on a reference  FAIL as intended:
 tests-8  440ccae  ``make sky130 sky130-bench ref-compare       PASS, 2.043 ns setup slack at the slow corner
                   clock-gates``                                (estimate), 24 of 24 runs in 163 s, 75 words
                                                                equal, clock gates as in tests-3
+tests-9  faaf70e  ``make sky130-bench clock-gates``            PASS, 24 of 24 runs in 162 s, clock gates as
+                  after a tidy of ref_bench.sh                 in tests-3
 =======  =======  ===========================================  ==============================================
 
 The changed gate of tests-7 is the sky130_fd_sc_hd__o21ai_0 cell _128778_,
