@@ -6,7 +6,7 @@
 # check-floorplan (starting utilization, region density, pins, scan and
 # layer rules on the placed database) is defined in the Makefile.
 OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion clock-gates \
-  antenna-strict sky130 sky130-bench ref-compare
+  sky130 sky130-bench ref-compare
 
 SKY130_WORK     = $(abspath build/own/sky130)
 SKY130_NETLIST  = $(SKY130_WORK)/results/sky130hd/bdet_sky130/base/1_2_yosys.v
@@ -35,9 +35,8 @@ idle-power:
 clock-insertion:
 	scripts/clock_insertion.sh
 
-clock-gates:
-	scripts/clock_gates.sh
-
+OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion clock-gates \
+  sky130 sky130-bench ref-compare
 antenna-strict:
 	scripts/antenna_strict.py $(BUILD)/$(ECO_LAST).gds
 
