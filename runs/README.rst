@@ -83,4 +83,13 @@ eco-18     draft    ECO round 3   8, 90,147 logic    n/a       n/a       n/a    
 corr-1     draft    correlation   8, 90,147 logic    -3.79     -347.7    -0.14      n/a       n/a      1,357,690   correlation.rst
 corr-2     draft    correlation   8, 90,147 logic    -4.51     -1,346    -0.21      n/a       n/a      1,357,690   correlation.rst
 corr-3     f756294  correlation   8, 90,147 logic    -3.99     -706.1    -0.20      n/a       n/a      1,357,690   correlation.rst
+tests-1    draft    sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-2    8f54825  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-3    2c0f8a7  clock gates   8, RTL             n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-4    2c0f8a7  clock gates   8, RTL mutant 6    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-5    8f54825  ref compare   8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-6    2c0f8a7  sign-off      8, RTL             n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-7    2c0f8a7  sky130 bench  8, one gate off    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-8    440ccae  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+tests-9    faaf70e  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
