@@ -63,7 +63,7 @@ if {$corner eq "layout"} {
         set layer [[$box getTechLayer] getName]
         dict lappend spans [list $edge $layer $bus] $along
         dict lappend edges $edge $along
-        puts "PIN $name $edge $layer [um $along] [$bterm getIoType] [um [$box dx]] [um [$box dy]]"
+        puts "PIN $name $edge $layer [um $along] [$bterm getIoType] [um [$box getDX]] [um [$box getDY]]"
       }
     }
   }
