@@ -1,0 +1,507 @@
+=======================
+bdet integration notes
+=======================
+
+1 Design
+========
+
+bdet is delivered to the chip as one hard block on IHP SG13G2. It holds
+90,147 logic cells (so-14) and seven RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
+runs its core at 118 MHz (8.47 ns) and has three clocks, three resets, a
+sample port on the west edge, a packet port on the east edge, an AXI4-Lite
+slave on the north edge and eight scan chains on the south edge. The ports and
+registers are specified in the interface document, and the function in the
+specification.
+
+The block is not signed off. The figures below come from the last full
+build, which is not yet the final database, and each table names its run.
+The runs are listed in the following table.
+
+=========  =======  ==============================================================
+Run        Commit   What it made
+=========  =======  ==============================================================
+clean-2    768019b  ``make signoff`` from a clean checkout, final database 9_eco
+                    (third ECO round), its extraction at three corners, the GDS,
+                    the views and the own checks (runs/route.rst, section 38)
+so-14      768019b  the sign-off run on clean-2's 9_eco database, SIGNOFF FAIL
+integ-1    a74a890  scripts/integration_figures.sh on clean-2's 9_eco.odb and
+                    9_eco_after_{slow,typ,fast}.spef, one corner a session, one
+                    thread, 289 s
+=========  =======  ==============================================================
+
+so-14 leaves these misses open, and each can move the figures of this
+document: setup slack of -0.714 ns at the slow corner, hold slack of -0.029
+ns at the fast corner, 57 slew and 9 capacitance misses at the slow corner,
+and the sample_clk port skew of section 4.4. The own checks of clean-2 also
+read a core_clk insertion delay over the 2.7 ns limit (section 4.3) and two
+nets over the antenna ratio in the stricter reading of section 9. The
+figures of integ-1 are made again by running the script on a later
+database::
+
+    WORK=build/integration scripts/integration_figures.sh build/flow
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its origin at the south-west corner of the
+die. Its outline and the SRAM placements are listed in the following table
+(run integ-1, coordinates in um).
+
+=============  ===========  ==============================  ================
+Object         Orientation  Lower left to upper right       Role
+=============  ===========  ==============================  ================
+Die                         (0, 0) to (2,586.72, 1,863.54)
+Core                        (20.16, 22.68) to               rows
+                            (2,566.56, 1,840.86)
+SLOT0          MX           (20.16, 22.68) to               slot buffer
+                            (804.64, 214.02)
+SLOT1          MX           (20.16, 294.84) to              slot buffer
+                            (804.64, 486.18)
+SLOT2          R0           (20.16, 1,375.92) to            slot buffer
+                            (804.64, 1,567.26)
+SLOT3          R0           (20.16, 1,648.08) to            slot buffer
+                            (804.64, 1,839.42)
+FRAG0          R0           (1,781.76, 1,375.92) to         fragment store
+                            (2,566.24, 1,567.26)
+FRAG1          R0           (1,781.76, 1,648.08) to         fragment store
+                            (2,566.24, 1,839.42)
+COMB           MX           (1,781.76, 22.68) to            metric store
+                            (2,566.24, 214.02)
+=============  ===========  ==============================  ================
+
+The SRAM instances are u_slot_buffer.u_slot{0..3}.u_macro,
+u_erasure_dec.u_frag{0,1}.u_macro and u_lane_array.u_combiner.u_comb.u_macro.
+
+2.2 Pins by edge
+----------------
+
+The block has 221 signal pins (104 inputs, 117 outputs) and the two supply
+pins of section 3. Every signal pin is a 0.72 x 0.20 um rectangle at the die
+edge, on Metal3 on the west and east edges and on Metal4 on the north and
+south edges. The pins by edge are listed in the following table (run
+integ-1). Positions are the pin centres along the edge, in um from the
+south-west corner.
+
+=====  ======  =====================================  ====  =====================
+Edge   Layer   Ports                                  Pins  Position
+=====  ======  =====================================  ====  =====================
+West   Metal3  smp_valid, smp_ready, smp_i[7:0],      24    y 922.32 to 941.64
+               smp_q[7:0], smp_chan[3:0],
+               smp_slot_start, sample_rst_n
+East   Metal3  pkt_valid, pkt_ready, pkt_data[63:0],  68    y 903.84 to 960.12
+               pkt_first, pkt_last
+North  Metal4  sample_clk                             1     x 824.64
+North  Metal4  axi_clk                                1     x 1,245.12
+North  Metal4  core_rst_n                             1     x 1,255.68
+North  Metal4  axi_rst_n                              1     x 1,266.24
+North  Metal4  core_clk                               1     x 1,293.12
+North  Metal4  s_axi_* except the nine below          97    x 1,246.08 to 1,341.12
+North  Metal4  s_axi_wdata[31:24], s_axi_wstrb[3]     9     x 1,743.36 to 1,751.04
+South  Metal4  scan_in[7:0], scan_out[7:0]            16    x 815.04 to 829.44
+South  Metal4  test_mode                              1     x 1,293.12
+South  Metal4  scan_en                                1     x 1,294.08
+=====  ======  =====================================  ====  =====================
+
+The bits of a bus are not in index order along the edge, because the pin
+placer orders them by their connections inside. The pin-order file of the
+hand-off (section 11) gives the position of every pin, as do the PIN lines
+of integ-1's figures.txt. s_axi_wdata[31:24] and s_axi_wstrb[3] have no load
+inside the block, because no register has a writable bit above bit 23, but
+the chip must still drive them. Along the south edge the scan pins run in
+chain order, scan_in[k] at 815.04 + 1.92 k um and scan_out[k] 0.96 um east
+of it.
+
+2.3 Port cells
+--------------
+
+Every output is driven by an sg13g2_buf_1, and every input that has a load
+enters one buffer or delay cell (sample_clk two). The cells behind the pins
+are listed in the following table (run integ-1).
+
+========================  =====================================================
+Cell                      Pins
+========================  =====================================================
+sg13g2_buf_16             core_clk, sample_clk (two cells)
+sg13g2_buf_4              axi_clk
+sg13g2_buf_2              sample_rst_n, smp_q[4], scan_in[7]
+sg13g2_dlygate4sd3_1      axi_rst_n, s_axi_wdata[23:16], scan_in[1], scan_in[2],
+                          scan_in[3], scan_in[5]
+sg13g2_buf_1              the other 76 inputs with a load, and all 117 outputs
+sg13g2_antennanp          diodes on scan_in[0] (one), scan_in[1] (two),
+                          scan_in[2] (two) and scan_in[5] (one)
+========================  =====================================================
+
+3 Power
+=======
+
+3.1 Supply pins and grid
+------------------------
+
+The block has one supply, VDD at 1.2 V with VSS, which feeds the standard
+cells and the SRAMs' VDD! and VDDARRAY! alike. Its supply pins are the
+vertical TopMetal1 straps of its grid, each running nearly the full height
+of the die. They are listed in the following table (run integ-1, x in um).
+
+===  =================================  ===========  ===================
+Net  Shapes                             Width        y
+===  =================================  ===========  ===================
+VDD  17 straps, x 132.46 to 2,551.66    2.2 um       8.68 to 1,854.86
+     at a pitch of 151.2 um
+VDD  ring sides at x 6.16 and 2,575.56  5.0 um       8.68 to 1,854.86
+VSS  17 straps, x 56.86 to 2,476.06     2.2 um       8.68 to 1,854.86
+     at a pitch of 151.2 um
+VSS  ring sides at x 13.16 and          5.0 um       15.68 to 1,847.86
+     2,568.56
+===  =================================  ===========  ===================
+
+Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
+2.0 um wide every 75.6 um over the SRAMs, which cross the SRAMs' Metal4
+supply stripes, and the north and south sides of the core ring on Metal5.
+TopMetal2 holds no shape of the block, and signals are routed on Metal1 to
+Metal5 only (so-14 found no net above Metal5 and none above TopMetal1).
+The chip connects its TopMetal2 grid to the block with TopVia2 onto the
+TopMetal1 straps, anywhere along their length, and should reach every strap
+of both nets. so-14 computed the
+drop with ideal supplies on all 19 shapes of each net, so a chip grid that
+leaves straps unconnected gives a larger drop inside the block than the
+figure below.
+
+3.2 IR-drop share
+-----------------
+
+The drops of the chip grid and of the block add, so the limit is shared.
+The block's share is the specification's limit of 3% per rail (36 mV at
+1.2 V), from its TopMetal1 pins to its cells. The chip's own grid, up to
+those pins, must fit in what the chip's limit leaves after that 3%. The
+block's figures are listed in the following table (run so-14, static
+analysis with ideal supplies at the pins).
+
+====================  ===========================================
+Figure                Value
+====================  ===========================================
+Power, workload       36.01 mW (typical corner, func mode, bench
+                      run +test=workload)
+Drop, VDD             1.13 mV (0.094%)
+Drop, VSS             1.19 mV (0.099%)
+Limit, each rail      3% (36 mV)
+====================  ===========================================
+
+The power figure uses activity from a zero-delay simulation, so it leaves
+out glitch power.
+
+4 Clocks
+========
+
+4.1 Clocks at the pins
+----------------------
+
+The block takes three clocks, which are listed in the following table.
+
+==========  ==========  ========  ==============================================
+Clock       func        shift     Source and relation
+==========  ==========  ========  ==============================================
+core_clk    8.47 ns     40 ns     chip clock
+axi_clk     16.94 ns    40 ns     core_clk divided by 2 outside the block,
+                                  rising edges aligned at the pins
+sample_clk  25.0 ns     40 ns     channelizer, asynchronous to both
+==========  ==========  ========  ==============================================
+
+Every path between axi_clk and core_clk is timed as a synchronous path, with
+no synchronizer. The constraints declare axi_clk as a generated clock of the
+core_clk pin, divided by 2, with no offset between the two pins. Every
+rising edge of axi_clk must therefore reach its pin together with a rising
+edge of core_clk at the core_clk pin. An offset between the two pins is not
+in the block's analysis and comes out of the slack of the crossing paths
+(section 4.2).
+
+4.2 Core and AXI crossing
+-------------------------
+
+The worst slack of the paths between core_clk and axi_clk is listed in the
+following table (run integ-1, func mode, in ns, uncertainty included).
+
+=====================  ======  ======  ======
+Paths                  slow    typ     fast
+=====================  ======  ======  ======
+core_clk to axi_clk,   2.686   4.962   6.222
+setup
+core_clk to axi_clk,   1.139   0.722   0.469
+hold
+axi_clk to core_clk,   -0.017  3.441   5.304
+setup
+axi_clk to core_clk,   0.709   0.338   0.150
+hold
+=====================  ======  ======  ======
+
+An axi_clk edge that arrives late against core_clk costs the core-to-AXI
+hold paths and the AXI-to-core setup paths. One that arrives early costs
+the core-to-AXI setup paths and the AXI-to-core hold paths. On this
+database the chip may let axi_clk arrive at most 0.150 ns early (fast
+corner) and not late at all, because the AXI-to-core setup paths already
+miss by 0.017 ns at the slow corner (cmd_index[2] of the AXI slave to the
+claim queue). A divider that launches axi_clk from a core_clk edge must
+have its delay balanced against the core_clk path to the block.
+
+4.3 Insertion delay
+-------------------
+
+The delay from each clock pin to the block's register and SRAM clock pins
+is listed in the following table (run integ-1, late rising arrival, func
+mode, in ns). The reference is the mean arrival at the registers, midway
+between early and late and without the SRAMs, from which the port budgets
+of section 6 count.
+
+==========  ======  ======  ========  =====  ======  =========
+Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
+==========  ======  ======  ========  =====  ======  =========
+core_clk    slow    12877   1.993     2.361  2.865   2.249
+axi_clk     slow    137     1.979     2.082  2.138   1.983
+sample_clk  slow    358     1.287     2.178  2.313   2.075
+core_clk    typ     12877   1.291     1.549  1.852   1.475
+axi_clk     typ     137     1.233     1.311  1.353   1.249
+sample_clk  typ     358     0.772     1.396  1.496   1.330
+core_clk    fast    12877   0.892     1.078  1.275   1.027
+axi_clk     fast    137     0.828     0.882  0.916   0.840
+sample_clk  fast    358     0.491     0.945  1.023   0.900
+==========  ======  ======  ========  =====  ======  =========
+
+For its clock balancing the chip should take the reference as the block's
+insertion delay at each pin, so that the chip's registers on the block's
+ports are clocked together with the block's mean register. core_clk's latest
+sink (u_erasure_dec.u_frag1.u_macro/A_CLK) is over the 2.7 ns limit at the
+slow corner. clean-2's own check clock-insertion read 2.890 ns on
+sign-off's own extraction, and integ-1 reads 2.865 ns on the flow's.
+
+4.4 Port skew
+-------------
+
+The clock arrivals at the registers that capture from an input or launch to
+an output are listed in the following table (run integ-1, midway between
+early and late, in ns). The skew is the largest distance of such a register
+from the reference of section 4.3.
+
+==========  ======  =========  ========  ======  =========  =====
+Clock       Corner  Registers  Earliest  Latest  Reference  Skew
+==========  ======  =========  ========  ======  =========  =====
+core_clk    slow    84         1.999     2.383   2.249      0.249
+axi_clk     slow    135        1.885     2.036   1.983      0.098
+sample_clk  slow    348        1.226     2.203   2.075      0.848
+core_clk    typ     84         1.293     1.581   1.475      0.182
+axi_clk     typ     135        1.174     1.289   1.249      0.074
+sample_clk  typ     348        0.736     1.425   1.330      0.593
+core_clk    fast    84         0.893     1.107   1.027      0.133
+axi_clk     fast    135        0.789     0.872   0.840      0.051
+sample_clk  fast    348        0.469     0.975   0.900      0.431
+==========  ======  =========  ========  ======  =========  =====
+
+The sample_clk skew at the slow corner is over the 0.75 ns bound of
+sign-off's clocks check, which so-14 failed on the same figure (0.848 ns).
+The register farthest from the reference is u_sample_fifo.write_bin[4] for
+sample_clk, u_lane_array.u_lane[2].u_lane.s1_first for core_clk and
+u_axi_regs.read_core for axi_clk, each clocked early.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. The specification defines
+what a reset of each domain alone does, so the three need no order. A port
+takes no transfer while any domain behind it is in reset. The resets are
+listed in the following table.
+
+============  ==========  =================================  ======================================
+Pin           Clock       Assertion and release              Effect of this reset alone
+============  ==========  =================================  ======================================
+core_rst_n    core_clk    both on a core_clk edge, through   every core unit emptied and every
+                          a two-stage synchronizer           candidate stopped, counters cleared,
+                                                             sample FIFO flushed with smp_ready
+                                                             low, pkt_valid low and a packet in
+                                                             flight cut short, no AXI request
+                                                             taken
+axi_rst_n     axi_clk     both on an axi_clk edge, through   AXI slave and its registers to their
+                          a two-stage synchronizer           reset values and no request taken,
+                                                             while the core runs on
+sample_rst_n  sample_clk  asserted asynchronously, released  sample FIFO flushed on both sides with
+                          through a two-stage synchronizer   smp_ready low, while the core runs on
+============  ==========  =================================  ======================================
+
+core_rst_n and axi_rst_n are sampled on their clock, which must therefore
+run while the reset is low. The domain enters reset on the second rising
+edge that samples the pin low, and leaves it on the second rising edge that
+samples it high. A packet cut short by a core reset is followed by a
+header word with pkt_first, so the consumer can discard it. STATUS bit 0
+reads 1 while the core is in reset and bit 1 while the sample domain is.
+The specification's section on resets of one domain lists the effect on
+each unit. In the shift mode (test_mode = 1) the synchronizers are
+bypassed, and each reset pin resets its domain's flops directly.
+
+6 Port budgets
+==============
+
+The budgets are the share of each clock period that the chip's logic may
+use outside the block. An input budget is the latest arrival at the pin
+after the clock edge at the block's reference register (section 4.3), and
+an output budget is the time the chip needs after the pin before its own
+capturing edge. Every minimum is 0 ns. The budgets are listed in the
+following table (flow/bdet.sdc, in ns).
+
+==================================  ==========  ========  =========  =========
+Ports                               Clock       func in   func out   shift
+                                                                     in, out
+==================================  ==========  ========  =========  =========
+smp_*                               sample_clk  10.0      10.0       12.0
+pkt_*                               core_clk    3.4       4.2        12.0
+s_axi_*                             axi_clk     7.6       7.6        12.0
+core_rst_n, scan_en, test_mode      core_clk    4.2                  12.0
+axi_rst_n                           axi_clk     4.2                  12.0
+sample_rst_n                        sample_clk  4.2                  12.0
+scan_in[k], scan_out[k], k = 0..5   core_clk    4.2       4.2        12.0
+scan_in[6], scan_out[6]             axi_clk     4.2       4.2        12.0
+scan_in[7], scan_out[7]             sample_clk  4.2       4.2        12.0
+==================================  ==========  ========  =========  =========
+
+Every input is assumed to be driven by an sg13g2_buf_4, and every output to
+carry 10 fF. In the func mode sample_rst_n is also bounded to one core
+period (8.47 ns) into the block with its hold check cut, as the sample
+FIFO's crossings are, and scan_en and test_mode are held at 0 by case
+analysis. so-14 passed its check of these budgets against the
+specification's (sdc PASS), and its worst setup and hold paths lie inside
+the block.
+
+7 Scan
+======
+
+The block has eight scan chains, each of one clock domain. Every flop is
+scanned except the first stage of each synchronizer, and the SRAM arrays are
+not in any chain. The chains are listed in the following table (lengths from
+clean-2's own check scan-shift on the final database, pins from integ-1).
+
+=====  ==========  =====  ==========  ===========  ======
+Chain  Clock       Flops  Input       Output       x (um)
+=====  ==========  =====  ==========  ===========  ======
+0      core_clk    2143   scan_in[0]  scan_out[0]  815.04
+1      core_clk    2144   scan_in[1]  scan_out[1]  816.96
+2      core_clk    2144   scan_in[2]  scan_out[2]  818.88
+3      core_clk    2144   scan_in[3]  scan_out[3]  820.80
+4      core_clk    2144   scan_in[4]  scan_out[4]  822.72
+5      core_clk    2144   scan_in[5]  scan_out[5]  824.64
+6      axi_clk     136    scan_in[6]  scan_out[6]  826.56
+7      sample_clk  352    scan_in[7]  scan_out[7]  828.48
+=====  ==========  =====  ==========  ===========  ======
+
+The x column gives scan_in[k], and scan_out[k] lies 0.96 um east of it.
+Shifting takes scan_en = 1 and test_mode = 1, with all three clocks driven
+from one 25 MHz (40 ns) tester source, rising edges together. test_mode
+forces every clock gate open and bypasses the reset synchronizers.
+Functional operation takes scan_en = 0 and test_mode = 0. The constraints
+time two modes, func and shift, so capture cycles (scan_en = 0 with
+test_mode = 1) are not timed as a mode of their own. clean-2's scan-shift
+check shifted a pattern through all eight chains of the final database.
+
+8 SRAM test and delay pins
+==========================
+
+The SRAMs' BIST port is not used, and the SRAMs have no test access of their
+own at the block's pins. Their tie-offs are listed in the following table
+(run integ-1, pins over all seven macros).
+
+=====================================  =====  ============  ======
+Pins                                   Level  Cell          Count
+=====================================  =====  ============  ======
+A_BIST_EN                              0      sg13g2_tielo  7
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN,    0      sg13g2_tielo  7
+A_BIST_REN                                                  each
+A_BIST_ADDR[8:0]                       0      sg13g2_tielo  63
+A_BIST_DIN[63:0], A_BIST_BM[63:0]      0      sg13g2_tielo  448
+                                                            each
+A_DLY                                  1      sg13g2_tiehi  7
+=====================================  =====  ============  ======
+
+A_BIST_EN = 0 selects the functional port (A_ADDR and its controls). A_DLY
+= 1 is the kit's recommended setting of the SRAM's internal timing.
+
+9 Antennas
+==========
+
+The SRAM's LEF (the kit's RM_IHPSG13_1P_512x64_c2_bm_bist.lef, which the
+flow reads) carries ANTENNAGATEAREA and ANTENNAMAXAREACAR on every one of
+its 284 input pins and ANTENNADIFFAREA on each of its 64 outputs, so an
+antenna check that reads it judges the nets into and out of the SRAMs. The
+values are listed in the following table, read from that file.
+
+==========================  ======================  =======  ==================
+Pins                        ANTENNAGATEAREA (um2)   Layer    ANTENNAMAXAREACAR
+==========================  ======================  =======  ==================
+276 other inputs            0.20085                 Metal2   4.5 to 70.2
+A_ADDR[2,3,8],              0.20085                 Metal3   7.8 to 20.9
+A_BIST_ADDR[2,3,8]
+A_DLY                       0.3367                  Metal2   18.5
+A_BIST_EN                   50.4075                 Metal3   3.2 (Metal2),
+                                                             17.9 (Metal3)
+A_DOUT[63:0]                diffusion 0.988         Metal2
+==========================  ======================  =======  ==================
+
+The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-14's antenna check
+found no net over a rule on the final database. clean-2's own check
+antenna-strict reads the kit's antenna deck without the credit for a diode
+that only a higher metal joins, on the final GDS with the SRAMs' own layout.
+That stricter reading shows two nets over a ratio of 200: 203.7 on a gate
+inside SLOT1 at (23.09, 480.33) um, 5.9 um from its pin edge, and 201.0 on
+a standard-cell gate at (1,321.38, 786.72) um. They are figures of the
+stricter reading, not of sign-off.
+
+For the chip's own nets, every input pin ends on the gates of section 2.3
+(sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_2 0.2132 um2, sg13g2_buf_4
+0.3146 um2, sg13g2_buf_16 1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2
+of gate area on Metal1, from the kit's cell LEF), and every output is
+driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-2's LEF view
+carries no antenna statement on the block's pins, so a chip check that reads
+only that view sees no gate behind them.
+
+10 Estimates
+============
+
+The following figures rest on models that are not complete, and are
+estimates:
+
+- The sky130 reference is synthesized only and timed with ideal clocks, no
+  wires and the typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 at
+  every corner, because that SRAM has typical views only. Its setup slack at
+  12.5 ns in clean-2's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
+  (tt_025C_1v80) and 2.314 ns (ff_n40C_1v95). Its packet output equalled
+  the IHP netlist's cycle for cycle on the workload (clean-2, 75 words).
+- The IHP SRAM has slow, typical and fast views, but its fast view is
+  characterized at -55 C and the cells' at -40 C. The fast corner pairs the
+  two.
+- Power and the IR drop of section 3 leave out glitch power, and the IR
+  drop assumes ideal supplies at the block's pins.
+- The hand-off Liberty is an abstract of the block at one extraction per
+  corner (write_timing_model), so the chip's timing with it is only as
+  exact as that extraction.
+
+11 Hand-off views
+=================
+
+The hand-off views are built by ``make handoff`` from the last ECO
+database. The following list gives the deliverables and what is known of
+each from clean-2's build. Each item marked "not confirmed" was not checked
+against a file for this document.
+
+- GDS of the block, merged with the SRAMs' own layout. clean-2's 9_eco.gds
+  is merged, and so-14's LVS found no macro that differs from its own GDS.
+  The hand-off file is not confirmed.
+- LEF abstract. clean-2's view (views/bdet.lef) has the outline of section
+  2.1, the signal pins of section 2.2, the supply pins of section 3.1 on
+  TopMetal1, obstructions over the whole outline on Metal1 to TopMetal1
+  and nothing on TopMetal2. It carries no antenna statement (section 9).
+- Liberty at the slow and fast corners (views/bdet_slow.lib and
+  bdet_fast.lib in clean-2). A typical view is not made.
+- Netlist (views/bdet.v in clean-2, fill cells removed).
+- SPEF at the slow, typical and fast corners. clean-2's views hold slow and
+  fast only, so the typical SPEF is not confirmed.
+- A stand-alone SDC. clean-2's views/bdet.sdc refers to register pins
+  inside the block, so the stand-alone SDC is not confirmed.
+- Pin-order file. clean-2 has none, so it is not confirmed.
+- sky130 reference netlist (build/own/sky130/bdet_sky130.v in clean-2).
