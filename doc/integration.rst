@@ -29,16 +29,17 @@ integ-1    a74a890  scripts/integration_figures.sh on clean-2's 9_eco.odb and
                     thread, 289 s
 =========  =======  ==============================================================
 
-so-14 leaves these misses open, and each can move the figures of this
-document: setup slack of -0.714 ns at the slow corner, hold slack of -0.029
+so-14 leaves the following misses open, and each can move the figures of
+this document: setup slack of -0.714 ns at the slow corner, hold slack of -0.029
 ns at the fast corner, 57 slew and 9 capacitance misses at the slow corner,
 and the sample_clk port skew of section 4.4. The own checks of clean-2 also
-read a core_clk insertion delay over the 2.7 ns limit (section 4.3) and two
-nets over the antenna ratio in the stricter reading of section 9. The
+read a core_clk insertion delay over the specification's 2.7 ns limit
+(section 4.3) and two nets over the antenna ratio in the stricter reading
+of section 9. The
 figures of integ-1 are made again by running the script on a later
-database::
+database, which writes build/integration/figures.txt::
 
-    WORK=build/integration scripts/integration_figures.sh build/flow
+    scripts/integration_figures.sh build/flow
 
 2 Outline and pins
 ==================
@@ -106,11 +107,11 @@ South  Metal4  scan_en                                1     x 1,294.08
 =====  ======  =====================================  ====  =====================
 
 The bits of a bus are not in index order along the edge, because the pin
-placer orders them by their connections inside. The pin-order file of the
-hand-off (section 11) gives the position of every pin, as do the PIN lines
-of integ-1's figures.txt. s_axi_wdata[31:24] and s_axi_wstrb[3] have no load
-inside the block, because no register has a writable bit above bit 23, but
-the chip must still drive them. Along the south edge the scan pins run in
+placer orders them by their connections inside. The PIN lines of integ-1's
+figures.txt give the edge, layer and position of every pin, and the hand-off
+includes a pin-order file (section 11). s_axi_wdata[31:24] and
+s_axi_wstrb[3] have no load inside the block, because no register has a
+writable bit above bit 23, but the chip must still drive them. Along the south edge the scan pins run in
 chain order, scan_in[k] at 815.04 + 1.92 k um and scan_out[k] 0.96 um east
 of it.
 
@@ -186,7 +187,6 @@ Power, workload       36.01 mW (typical corner, func mode, bench
                       run +test=workload)
 Drop, VDD             1.13 mV (0.094%)
 Drop, VSS             1.19 mV (0.099%)
-Limit, each rail      3% (36 mV)
 ====================  ===========================================
 
 The power figure uses activity from a zero-delay simulation, so it leaves
@@ -223,18 +223,14 @@ in the block's analysis and comes out of the slack of the crossing paths
 The worst slack of the paths between core_clk and axi_clk is listed in the
 following table (run integ-1, func mode, in ns, uncertainty included).
 
-=====================  ======  ======  ======
-Paths                  slow    typ     fast
-=====================  ======  ======  ======
-core_clk to axi_clk,   2.686   4.962   6.222
-setup
-core_clk to axi_clk,   1.139   0.722   0.469
-hold
-axi_clk to core_clk,   -0.017  3.441   5.304
-setup
-axi_clk to core_clk,   0.709   0.338   0.150
-hold
-=====================  ======  ======  ======
+===========================  ======  ======  ======
+Paths                        slow    typ     fast
+===========================  ======  ======  ======
+core_clk to axi_clk, setup   2.686   4.962   6.222
+core_clk to axi_clk, hold    1.139   0.722   0.469
+axi_clk to core_clk, setup   -0.017  3.441   5.304
+axi_clk to core_clk, hold    0.709   0.338   0.150
+===========================  ======  ======  ======
 
 An axi_clk edge that arrives late against core_clk costs the core-to-AXI
 hold paths and the AXI-to-core setup paths. One that arrives early costs
@@ -271,8 +267,8 @@ sample_clk  fast    358     0.491     0.945  1.023   0.900
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
 ports are clocked together with the block's mean register. core_clk's latest
-sink (u_erasure_dec.u_frag1.u_macro/A_CLK) is over the 2.7 ns limit at the
-slow corner. clean-2's own check clock-insertion read 2.890 ns on
+sink (u_erasure_dec.u_frag1.u_macro/A_CLK) is over the specification's
+2.7 ns limit at the slow corner. clean-2's own check clock-insertion read 2.890 ns on
 sign-off's own extraction, and integ-1 reads 2.865 ns on the flow's.
 
 4.4 Port skew
@@ -407,17 +403,15 @@ The SRAMs' BIST port is not used, and the SRAMs have no test access of their
 own at the block's pins. Their tie-offs are listed in the following table
 (run integ-1, pins over all seven macros).
 
-=====================================  =====  ============  ======
-Pins                                   Level  Cell          Count
-=====================================  =====  ============  ======
-A_BIST_EN                              0      sg13g2_tielo  7
-A_BIST_CLK, A_BIST_MEN, A_BIST_WEN,    0      sg13g2_tielo  7
-A_BIST_REN                                                  each
-A_BIST_ADDR[8:0]                       0      sg13g2_tielo  63
-A_BIST_DIN[63:0], A_BIST_BM[63:0]      0      sg13g2_tielo  448
-                                                            each
-A_DLY                                  1      sg13g2_tiehi  7
-=====================================  =====  ============  ======
+===============================================  =====  ============  ========
+Pins                                             Level  Cell          Count
+===============================================  =====  ============  ========
+A_BIST_EN                                        0      sg13g2_tielo  7
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN   0      sg13g2_tielo  7 each
+A_BIST_ADDR[8:0]                                 0      sg13g2_tielo  63
+A_BIST_DIN[63:0], A_BIST_BM[63:0]                0      sg13g2_tielo  448 each
+A_DLY                                            1      sg13g2_tiehi  7
+===============================================  =====  ============  ========
 
 A_BIST_EN = 0 selects the functional port (A_ADDR and its controls). A_DLY
 = 1 is the kit's recommended setting of the SRAM's internal timing.
@@ -428,20 +422,20 @@ A_BIST_EN = 0 selects the functional port (A_ADDR and its controls). A_DLY
 The SRAM's LEF (the kit's RM_IHPSG13_1P_512x64_c2_bm_bist.lef, which the
 flow reads) carries ANTENNAGATEAREA and ANTENNAMAXAREACAR on every one of
 its 284 input pins and ANTENNADIFFAREA on each of its 64 outputs, so an
-antenna check that reads it judges the nets into and out of the SRAMs. The
-values are listed in the following table, read from that file.
+antenna check that reads it judges the nets into the SRAMs and credits the
+diffusion of their outputs. The values are listed in the following table,
+read from that file.
 
-==========================  ======================  =======  ==================
-Pins                        ANTENNAGATEAREA (um2)   Layer    ANTENNAMAXAREACAR
-==========================  ======================  =======  ==================
-276 other inputs            0.20085                 Metal2   4.5 to 70.2
-A_ADDR[2,3,8],              0.20085                 Metal3   7.8 to 20.9
-A_BIST_ADDR[2,3,8]
-A_DLY                       0.3367                  Metal2   18.5
-A_BIST_EN                   50.4075                 Metal3   3.2 (Metal2),
-                                                             17.9 (Metal3)
-A_DOUT[63:0]                diffusion 0.988         Metal2
-==========================  ======================  =======  ==================
+=================================  =====================  ======  =================
+Pins                               ANTENNAGATEAREA (um2)  Layer   ANTENNAMAXAREACAR
+=================================  =====================  ======  =================
+276 other inputs                   0.20085                Metal2  4.5 to 70.2
+A_ADDR[2,3,8], A_BIST_ADDR[2,3,8]  0.20085                Metal3  7.8 to 20.9
+A_DLY                              0.3367                 Metal2  18.5
+A_BIST_EN                          50.4075                Metal3  3.2 (Metal2),
+                                                                  17.9 (Metal3)
+A_DOUT[63:0]                       diffusion 0.988        Metal2
+=================================  =====================  ======  =================
 
 The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-14's antenna check
 found no net over a rule on the final database. clean-2's own check
@@ -497,7 +491,7 @@ against a file for this document.
   TopMetal1, obstructions over the whole outline on Metal1 to TopMetal1
   and nothing on TopMetal2. It carries no antenna statement (section 9).
 - Liberty at the slow and fast corners (views/bdet_slow.lib and
-  bdet_fast.lib in clean-2). A typical view is not made.
+  bdet_fast.lib in clean-2). A typical view is not among the deliverables.
 - Netlist (views/bdet.v in clean-2, fill cells removed).
 - SPEF at the slow, typical and fast corners. clean-2's views hold slow and
   fast only, so the typical SPEF is not confirmed.
