@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # integration_figures.sh
-# Integration figures of a routed database, one corner a session
+# Integration figures of a routed database
 # ============================================================================
 
 set -u
