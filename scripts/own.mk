@@ -35,8 +35,12 @@ idle-power:
 clock-insertion:
 	scripts/clock_insertion.sh
 
-OWN_CHECKS = check-floorplan xcheck scan-shift idle-power clock-insertion clock-gates \
-  sky130 sky130-bench ref-compare
+clock-gates:
+	scripts/clock_gates.sh
+
+# The kit's deck without credit for diodes that only a higher metal joins. It
+# is a reading for the integration notes, not a check: sign-off's antenna
+# check judges every net, the SRAM inputs included, from the LEF's values.
 antenna-strict:
 	scripts/antenna_strict.py $(BUILD)/$(ECO_LAST).gds
 
