@@ -124,7 +124,7 @@ ci: model-test ci-function place check-floorplan early
 # any of them failed.
 .PHONY: signoff handoff
 
-handoff: eco views
+handoff: eco views views-check
 
 # The sign-off run comes first, so that the own checks read its extraction.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -138,3 +138,4 @@ signoff: eco views
 
 include scripts/own.mk
 include flow/back.mk
+include flow/handoff.mk

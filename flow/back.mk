@@ -1,6 +1,6 @@
 # ============================================================================
 # back.mk
-# Clock tree, routing, GDS, ECO and hand-off views
+# Clock tree, routing, GDS and ECO rounds
 # ============================================================================
 
 # Detailed routing takes its own thread count, every other stage NUM_CORES.
@@ -10,18 +10,16 @@ export ROUTE_CORES
 # The flow's last database, after three ECO rounds
 ECO_LAST = 9_eco
 
-VIEWS    = $(BUILD)/views
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
 
-.PHONY: cts grt route final eco views
+.PHONY: cts grt route final eco
 
 cts:   $(BUILD)/4_cts.odb
 grt:   $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 eco:   $(BUILD)/$(ECO_LAST).odb $(BUILD)/$(ECO_LAST).gds
-views: $(VIEWS)/bdet.lef $(VIEWS)/bdet_slow.lib $(VIEWS)/bdet_fast.lib
 
 # ============================================================================
 # Clock tree and routing
@@ -95,27 +93,3 @@ round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
 $(eval $(call eco_round,7_eco,6_final,))
 $(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco)))
 $(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Views come from the last ECO round's database, the last of the flow.
-VIEW_SOURCE ?= $(ECO_LAST)
-export VIEW_SOURCE
-
-$(STAMPS)/views.hash: flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(VIEW_SOURCE).odb
-
-# The LEF, netlist, SDC and both SPEF files come from one session. Each
-# Liberty file is written in a session with its own corner alone, since with
-# both loaded the fast view takes the slow clock-to-output delays.
-$(VIEWS)/bdet.lef: $(STAMPS)/views.hash
-	@mkdir -p $(LOGS) $(REPORTS) $(VIEWS)
-	$(call RUN_TIME,views) \
-	  env VIEW_CORNER= $(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 \
-	  || (tail -30 $(LOGS)/views.log; exit 1)
-
-$(VIEWS)/bdet_%.lib: $(VIEWS)/bdet.lef
-	$(call RUN_TIME,views_$*) \
-	  env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || (tail -30 $(LOGS)/views_$*.log; exit 1)
