@@ -51,13 +51,13 @@ $(VIEWS)/bdet.v $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/bdet_$(corner).spef
 
 # mode, corner
 define handoff_figures
-$(STAMPS)/handoff_sdc_$(1)_$(2).hash: flow/handoff/sdc.tcl $(FLOW_COMMON) $(BUILD)/$(VIEW_SOURCE).odb \
+$(STAMPS)/handoff_sdc_$(1)_$(2).hash: flow/handoff/sdc_figures.tcl $(FLOW_COMMON) $(BUILD)/$(VIEW_SOURCE).odb \
   $(VIEWS)/bdet_$(2).spef
 
 $(VIEWS)/sdc/$(1)_$(2).tcl: $(STAMPS)/handoff_sdc_$(1)_$(2).hash
 	@mkdir -p $(VIEWS)/sdc
 	$(call RUN_TIME,handoff_sdc_$(1)_$(2)) \
-	  env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(OPENROAD) flow/handoff/sdc.tcl \
+	  env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(OPENROAD) flow/handoff/sdc_figures.tcl \
 	  > $(LOGS)/handoff_sdc_$(1)_$(2).log 2>&1 $(call handoff_fail,$(LOGS)/handoff_sdc_$(1)_$(2).log)
 endef
 
@@ -67,7 +67,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 HANDOFF_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/sdc/$(mode)_$(corner).tcl))
 
 $(VIEWS)/bdet.sdc: flow/handoff/sdc.tcl $(HANDOFF_FIGURES)
-	env -u HANDOFF_CORNER $(OPENROAD) flow/handoff/sdc.tcl > $(LOGS)/handoff_sdc.log 2>&1 \
+	$(OPENROAD) flow/handoff/sdc.tcl > $(LOGS)/handoff_sdc.log 2>&1 \
 	  $(call handoff_fail,$(LOGS)/handoff_sdc.log)
 
 # ============================================================================

@@ -271,5 +271,24 @@ if {$corner eq ""} {
 
   write_timing_model -library_name bdet_$corner -cell_name bdet \
     $views_dir/bdet_$corner.lib.tmp
+
+  # The model writes the supplies as plain inputs. They become supply pins,
+  # as in the LEF, at the corner's voltage.
+  set channel [open $views_dir/bdet_$corner.lib.tmp]
+  set model [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $model line voltage]} {
+    error "views: no nom_voltage in the $corner model"
+  }
+  set model [string map [list $line "$line\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);"] $model]
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0.\]+;\\s*\\}"
+    if {![regsub $pattern $model "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" model]} {
+      error "views: no $supply pin in the $corner model"
+    }
+  }
+  set channel [open $views_dir/bdet_$corner.lib.tmp w]
+  puts -nonewline $channel $model
+  close $channel
   file rename -force $views_dir/bdet_$corner.lib.tmp $views_dir/bdet_$corner.lib
 }

@@ -39,12 +39,18 @@ set height [$master getHeight]
 # Pins against the pin order
 # ============================================================================
 
-# The LEF reader keeps no diffusion area that Tcl can query, so the outputs'
-# figures are read from the text.
+# The LEF reader's antenna areas cannot be queried from Tcl, so the figures
+# are also read from the text.
 set channel [open $lef_file]
 set pin_text {}
-foreach {block name body} [regexp -all -inline {\n\s*PIN\s+(\S+)\n(.*?)\n\s*END\s+\1\n} [read $channel]] {
-  dict set pin_text $name $body
+set pin ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+  if {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
+  } elseif {$pin ne ""} {
+    dict append pin_text $pin "$line\n"
+  }
 }
 close $channel
 
@@ -119,7 +125,7 @@ foreach row $rows {
   # Antenna figures: a gate area on every input and a diffusion area on
   # every output
   if {$direction eq "input"} {
-    if {![$mterm hasDefaultAntennaModel] || ![llength [[$mterm getDefaultAntennaModel] getGateArea]]} {
+    if {![$mterm hasDefaultAntennaModel] || ![string match "*ANTENNAGATEAREA*" [dict get $pin_text $name]]} {
       lappend errors "input $name has no ANTENNAGATEAREA"
     }
   } elseif {![dict exists $pin_text $name] || ![string match "*ANTENNADIFFAREA*" [dict get $pin_text $name]]} {

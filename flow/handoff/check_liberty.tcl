@@ -39,6 +39,7 @@ foreach corner {slow fast} file $libraries {
     error "check_liberty: no cell bdet in library $library of $file"
   }
   set count 0
+  set supplies {}
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
     set port [$iterator next]
@@ -52,18 +53,25 @@ foreach corner {slow fast} file $libraries {
       $bits finish
     }
     foreach member $members {
+      if {[$member is_pwr_gnd]} {
+        lappend supplies [get_name $member]
+        continue
+      }
       set name [get_name $member]
       if {![dict exists $ports $name]} {
         lappend errors "$library: pin $name is not in the pin order"
         continue
       }
-      if {[$member direction] ne [lindex [dict get $ports $name] 0]} {
-        lappend errors "$library: pin $name is [$member direction], the pin order has [lindex [dict get $ports $name] 0]"
+      if {[sta::liberty_port_direction $member] ne [lindex [dict get $ports $name] 0]} {
+        lappend errors "$library: pin $name is [sta::liberty_port_direction $member], the pin order has [lindex [dict get $ports $name] 0]"
       }
       incr count
     }
   }
   $iterator finish
+  if {[lsort $supplies] ne {VDD VSS}} {
+    lappend errors "$library: supply pins [lsort $supplies], expected VDD and VSS"
+  }
   if {$count != [dict size $ports]} {
     lappend errors "$library: $count pins against [dict size $ports] in the pin order"
   }
@@ -108,6 +116,11 @@ file delete $top_file
 create_clock -name core_clk -period 8.47 [get_ports core_clk]
 create_clock -name axi_clk -period 16.94 [get_ports axi_clk]
 create_clock -name sample_clk -period 25.0 [get_ports sample_clk]
+
+# The clocks are propagated, as at a top after its tree. With ideal clocks
+# OpenSTA takes the model's clock tree path off every arc, at the fast corner
+# the slow one's (-1.31 ns on pkt_valid).
+set_propagated_clock [all_clocks]
 foreach port [all_outputs] {
   set_output_delay 0.0 -clock core_clk $port
 }

@@ -54,20 +54,25 @@ foreach line [split $messages \n] {
 }
 read_spef $::env(SPEF)
 
+# The SPEF must annotate the netlist as it annotated the database.
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 puts $annotation
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-  lappend errors "the SPEF leaves drivers unannotated"
-}
+set unannotated ""
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 
+# axi_clk is divided outside the block and enters on its own port, so no
+# path inside leads from core_clk to it, and OpenSTA says so once. Any other
+# line fails the check.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
 set setup_report [sta::redirect_string_end]
-if {[string trim $setup_report] ne ""} {
-  puts $setup_report
-  lappend errors "check_setup reports the constraints incomplete"
+foreach line [split $setup_report \n] {
+  if {[string trim $line] eq "" ||
+      [string match "*1062*generated clock axi_clk source pin axi_clk missing paths from master clock core_clk*" $line]} continue
+  puts $line
+  lappend errors "check_setup: $line"
 }
 
 # ============================================================================
@@ -81,15 +86,26 @@ set reader [interp create -safe]
 interp invokehidden $reader source $figures
 set flow_ports  [$reader eval {set ports}]
 set flow_totals [$reader eval {set totals}]
+set flow_unannotated [$reader eval {set unannotated}]
 interp delete $reader
 
 proc differ {flow here} {
-  if {[string is double -strict $flow] && [string is double -strict $here]} {
-    return [expr {abs($flow - $here) > 0.001}]
+  if {$flow eq $here} {
+    return 0
   }
-  return [expr {$flow ne $here}]
+  if {![string is double -strict $flow] || ![string is double -strict $here] ||
+      [string match -nocase "*inf*" "$flow $here"]} {
+    return 1
+  }
+  return [expr {abs($flow - $here) > 0.001}]
 }
 
+if {$unannotated eq "" || $unannotated != $flow_unannotated} {
+  lappend errors "the SPEF leaves '$unannotated' drivers unannotated here, $flow_unannotated on the database"
+}
+
+# The netlist has no supply ports.
+set flow_ports [dict remove $flow_ports VDD VSS]
 set compared 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
