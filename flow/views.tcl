@@ -45,18 +45,16 @@ proc read_antenna_areas {lef_files} {
     set macro ""
     set pin ""
     while {[gets $channel line] >= 0} {
-      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
-        set pin ""
-      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
-        set key [expr {$kind eq "GATE" ? 0 : 1}]
-        if {![dict exists $areas $macro $pin]} {
-          dict set areas $macro $pin {0.0 0.0}
-        }
-        set pair [dict get $areas $macro $pin]
-        lset pair $key [expr {[lindex $pair $key] + $value}]
-        dict set areas $macro $pin $pair
+      regexp {^\s*MACRO\s+(\S+)} $line -> macro
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {![regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} continue
+      set key [expr {$kind eq "GATE" ? 0 : 1}]
+      if {![dict exists $areas $macro $pin]} {
+        dict set areas $macro $pin {0.0 0.0}
       }
+      set pair [dict get $areas $macro $pin]
+      lset pair $key [expr {[lindex $pair $key] + $value}]
+      dict set areas $macro $pin $pair
     }
     close $channel
   }

@@ -99,6 +99,8 @@ proc as_names {arguments} {
   return $result
 }
 
+# Each constraint command is wrapped while the flow's SDC is read, so that
+# every call is recorded with its arguments.
 set calls {}
 proc record {command arguments} {
   lappend ::calls [list $command [call_comment] [as_names $arguments]]
