@@ -99,10 +99,12 @@ $(VIEWS)/bdet.gds: $(BUILD)/$(VIEW_SOURCE).gds
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-# sky130-synth always asks ORFS, so the copy is only replaced when it changed.
-$(VIEWS)/bdet_sky130.v: sky130-synth
+# The reference netlist is the fanout-buffered one that the bench and the
+# packet comparison run on. Its target always runs, so the copy is only
+# replaced when it changed.
+$(VIEWS)/bdet_sky130.v: sky130-netlist
 	@mkdir -p $(VIEWS)
-	cmp -s $(SKY130_NETLIST) $@ || cp $(SKY130_NETLIST) $@
+	cmp -s $(SKY130_BUFFERED) $@ || cp $(SKY130_BUFFERED) $@
 
 # ============================================================================
 # Read-back
