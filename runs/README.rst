@@ -92,4 +92,5 @@ tests-6    2c0f8a7  sign-off      8, RTL             n/a       n/a       n/a    
 tests-7    2c0f8a7  sky130 bench  8, one gate off    n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 tests-8    440ccae  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 tests-9    faaf70e  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
+handoff-1  6dbc1f4  hand-off      8, 90,147 logic    -0.71     -4.9      -0.03      n/a       n/a      1,357,690   handoff.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
