@@ -741,6 +741,32 @@ foreach clock {core_clk axi_clk sample_clk} {
   }
 }
 
+puts $report ""
+puts $report "Insertion delay by floorplan region, slow corner (ns)"
+puts $report [format "%-12s %-20s %6s %8s %8s %8s" clock region sinks min mean max]
+set region_boxes [floorplan_regions]
+foreach clock {core_clk axi_clk sample_clk} {
+  if {![dict exists $latencies $clock]} continue
+  set by_region {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set where macro_blocks
+    dict for {region box} $region_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set where $region
+        break
+      }
+    }
+    dict lappend by_region $where [expr {[dict get $corners slow] * 1e9}]
+  }
+  dict for {region times} $by_region {
+    puts $report [format "%-12s %-20s %6d %8.3f %8.3f %8.3f" $clock $region [llength $times] \
+      [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::max {*}$times]]
+  }
+}
+
 # The insertion check takes the late arrival at every register and macro
 # clock pin, so the report gives that figure as well.
 puts $report ""

@@ -211,3 +211,62 @@ The project's clock insertion script counts the SRAM clock pins as sinks,
 which is stricter than the earlier sections of this record assumed. Not
 checked in these runs: the insertion on global-route or routed parasitics.
 A global route of the cts-5 database did not finish within 25 minutes.
+
+7 cts-10 to cts-13
+==================
+
+The insertion check failed on clean-2 at 2.890 ns for core_clk, and
+sign-off failed its sample_clk port skew at 0.848 ns. On clean-2's routed
+database the 26 latest sinks were all fragment-store read registers, behind
+a tree net of the erasure decoder that fed leaf buffers on both sides of
+FRAG0. The tree builder had grouped them as if a wire could cross the macro
+north to south, and the routed net came to 0.46 pF against 0.19 pF on the
+tree's estimate (0.263 ns of wire against 0.046). The tree's wire estimate
+was also half the extraction's capacitance (runs/correlation.rst), so
+every branch came out later after the route than the balancing had seen.
+
+Three changes were made to flow/cts.tcl. A tree buffer that its driver
+reaches only around a macro moves to the driver of the same level and
+branch with the shortest route to it. The ungated sample_clk registers get
+their delay on their own leaf nets, below the buffer that they share with
+the storage gate. The latest core_clk branch moves up the trunk, one level
+at a time, while that gains more than 20 ps, before the branches are
+balanced. The wire values of flow/parasitics.tcl replace the Metal4/Metal5
+clock estimate.
+
+The runs are listed in the following table. Times are in ns at the slow
+corner with placement parasitics after the stage's repair. cts-10 to
+cts-12 start from clean-2's placed database, cts-13 from that of grt-1,
+whose tree stage ran with the first two changes only.
+
+=======  ======================================  ======================  =============  =========  ==============
+Run      Change                                  core_clk min/mean/max   sample spread  Setup WNS  Hold slow/fast
+=======  ======================================  ======================  =============  =========  ==============
+clean-2  (reference, kit's estimate)             1.707 / 1.897 / 2.133   0.697          -0.838     0.048 / 0.027
+cts-10   every buffer to its nearest driver,     1.705 / 2.352 / 2.804   0.185          -0.988     -0.140 / -0.036
+         sample_clk leaves
+cts-11   buffers around a macro only             stopped for cts-12      n/a            n/a        n/a
+cts-12   as cts-11, fitted wire values           2.063 / 2.319 / 2.543   0.214          -1.338     0.171 / 0.007
+grt-1    as cts-12, grt-1's placement            2.056 / 2.428 / 2.680   0.251          -1.206     -0.011 / -0.026
+cts-13   latest branches lifted                  1.691 / 2.120 / 2.370   0.251          -1.346     0.073 / -0.007
+=======  ======================================  ======================  =============  =========  ==============
+
+Moving every buffer to its nearest driver (cts-10) also moved the trunk's
+loads and slowed it by 0.35 ns at every gate, so only buffers that their
+driver reaches around a macro move (8 in cts-12, 10 in grt-1, all in the
+erasure decoder's branch, 4,070 and 6,247 um of route saved). The latest
+late arrival at any register or SRAM clock pin, which the insertion check
+reads, was 2.670 ns in cts-12, 2.814 ns in grt-1 and 2.488 ns in cts-13. In
+cts-13 eight lifts took the combiner's branch from 2.914 to 2.252 ns (three
+levels up, onto the root buffer's net), the erasure decoder's from 2.704 to
+2.340 ns and the lane sequencer's, the demodulator's and the candidate
+table's by 0.17 to 0.33 ns. The mean arrival, which the port budgets count
+from, fell from 2.428 to 2.120 ns.
+
+A pass that removes a tree level wherever every driver above it could take
+that level's loads within the fanout limit and a 400 um span was tried on
+cts-12's tree and removed nothing: the builder's upper levels span 430 to
+1,760 um, and its leaf drivers already carry eight registers each.
+
+Not checked in these runs: the insertion on routed parasitics (grt-1's
+route), and sample_clk's port skew as sign-off measures it.
