@@ -167,6 +167,7 @@ module bdet
   logic [5:0]  tested_index;
   logic [5:0]  tested_hyp;
   logic [5:0]  dm_scan_index;
+  logic [63:0] dm_scan_one_hot;
   entry_t      dm_scan_entry;
   logic        dm_done_valid;
   logic [5:0]  dm_done_index;
@@ -348,6 +349,7 @@ module bdet
     .tested_index     (tested_index),
     .tested_hyp       (tested_hyp),
     .scan_index       (dm_scan_index),
+    .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index)
@@ -409,6 +411,7 @@ module bdet
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
     .scan_index       (dm_scan_index),
+    .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index),

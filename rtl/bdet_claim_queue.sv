@@ -32,6 +32,7 @@ module bdet_claim_queue
 
   // demodulator
   input  logic [5:0]  scan_index,
+  input  logic [63:0] scan_one_hot,
   output entry_t      scan_entry,
   input  logic        done_valid,
   input  logic [5:0]  done_index
@@ -105,8 +106,12 @@ module bdet_claim_queue
   // entry select, to keep push_valid off the load enables of all 64 entries.
   // push_pointer runs one push ahead of tail. The half counts take a done
   // one cycle late, which only holds a half busy for one more cycle.
+  // push_index is the binary copy of push_select for the scan register's
+  // bypass, whose 64-way reduction of push_select was the longest path of
+  // the clock tree database (run clean-2).
   logic [6:0]             push_pointer;
   logic [QUEUE_DEPTH-1:0] push_select;
+  logic [5:0]             push_index;
 
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,6 +119,7 @@ module bdet_claim_queue
       push_load_claim <= '0;
       push_pointer    <= '0;
       push_select     <= '0;
+      push_index      <= '0;
       count_down_go   <= 1'b0;
       count_down_half <= '0;
     end else begin
@@ -124,6 +130,7 @@ module bdet_claim_queue
         push_load_claim                <= push_claim;
         push_pointer                   <= push_pointer + 7'd1;
         push_select[push_pointer[5:0]] <= 1'b1;
+        push_index                     <= push_pointer[5:0];
       end
       if (done_go) begin
         count_down_half <= entry_half[done_index];
@@ -281,12 +288,14 @@ module bdet_claim_queue
     assign select_claim[e] = next_select[e] ? entry_claim[e] : '0;
   end
 
+  // next_stale takes each entry's own candidate write compare, which keeps
+  // the compare off the end of the 64-way selection.
   always_comb begin
     next_claim = '0;
     next_stale = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       next_claim = next_claim | select_claim[e];
-      next_stale = next_stale | (next_select[e] & entry_stale[e]);
+      next_stale = next_stale | (next_select[e] & entry_stale_next[e]);
     end
   end
 
@@ -308,7 +317,7 @@ module bdet_claim_queue
         test_stale <= push_stale;
       end else if (test_take) begin
         test_claim <= next_claim;
-        test_stale <= next_stale | (cand_write & (next_claim.cand == cand_write_index));
+        test_stale <= next_stale;
       end else if (push_load && !test_valid) begin
         test_claim <= push_load_claim;
         test_stale <= push_stale;
@@ -325,8 +334,8 @@ module bdet_claim_queue
   // scan_entry is registered on the free clock, because scan_index moves on
   // the demodulator's own clock gate. The load takes in this cycle's update
   // of the selected entry, so the flop always equals the entry at the last
-  // scan_index. scan_index arrives from across the core and is decoded
-  // straight into a one-hot select, to keep it off a binary mux tree.
+  // scan_index. The demodulator sends the index both binary and one-hot
+  // (scan_one_hot), so that no decode stands ahead of the 64-way selection.
   logic [QUEUE_DEPTH-1:0]   scan_hit;
   entry_t [QUEUE_DEPTH-1:0] scan_masked;
   entry_t                   scan_select;
@@ -335,7 +344,7 @@ module bdet_claim_queue
   entry_t                   scan_next;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_scan
-    assign scan_hit[e]    = scan_index == 6'(e);
+    assign scan_hit[e]    = scan_one_hot[e];
     assign scan_masked[e] = scan_hit[e] ? entries[e] : '0;
   end
 
@@ -348,7 +357,7 @@ module bdet_claim_queue
     end
   end
 
-  assign scan_push = |(push_select & scan_hit);
+  assign scan_push = push_load & (push_index == scan_index);
 
   always_comb begin
     scan_next = scan_select;
@@ -391,6 +400,9 @@ module bdet_claim_queue
   a_test_count : assert property (@(posedge clk) disable iff (!rst_n)
                                   test_valid == (test_pointer != tail) && test_last == (tail == test_pointer + 7'd1))
     else $error("claim queue: untested count differs from the pointers");
+
+  a_scan_one_hot : assert property (@(posedge clk) disable iff (!rst_n) scan_one_hot == 64'd1 << scan_index)
+    else $error("claim queue: one-hot scan select differs from scan_index");
 
   a_scan_copy : assert property (@(posedge clk) disable iff (!rst_n) scan_entry == entries[$past(scan_index)])
     else $error("claim queue: scan register differs from its entry");

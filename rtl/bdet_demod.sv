@@ -16,6 +16,7 @@ module bdet_demod
 
   // claim queue
   output logic [5:0]  scan_index,
+  output logic [63:0] scan_one_hot,
   input  entry_t      scan_entry,
   output logic        done_valid,
   output logic [5:0]  done_index,
@@ -243,8 +244,55 @@ module bdet_demod
   assign last_part    = (frag == 2'd3) & (part | (offset == 8'd0));
 
   // The scan pointer rests on the claim under work, so scan_index comes
-  // straight from a flop.
-  assign scan_index = scan_pointer;
+  // straight from a flop. The queue gets copies of scan_pointer of its own,
+  // the binary scan_index and the one-hot scan_one_hot, marked keep so
+  // that they are placed at the queue's entry multiplexer across the core.
+  // The 64-way decode behind the demodulator's own flop was the longest path
+  // of the clock tree database in runs clean-2 and rtl-3.
+  logic [5:0] scan_pointer_next;
+
+  always_comb begin
+    scan_pointer_next = scan_pointer;
+    case (1'b1)
+      scanning: begin
+        if (!scan_decide) begin
+          scan_pointer_next = scan_pointer + 6'd1;
+        end else if (!scan_ready) begin
+          scan_pointer_next = head;
+        end else if (scan_done) begin
+          scan_pointer_next = scan_pointer + 6'd1;
+        end else if (scan_stale) begin
+          scan_pointer_next = (scanned_pointer == head) ? scan_pointer + 6'd1 : head;
+        end else if (take) begin
+          scan_pointer_next = scanned_pointer;
+        end else begin
+          scan_pointer_next = scan_pointer + 6'd1;
+        end
+      end
+      finishing: begin
+        scan_pointer_next = (entry_index == head) ? head + 6'd1 : head;
+      end
+    endcase
+  end
+
+  always_ff @(posedge demod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_pointer <= '0;
+    end else begin
+      scan_pointer <= scan_pointer_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge demod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_index   <= '0;
+      scan_one_hot <= 64'd1;
+    end else begin
+      scan_index   <= scan_pointer_next;
+      scan_one_hot <= 64'd1 << scan_pointer_next;
+    end
+  end
 
   // cfg_index is a copy of cand that loads in every SCAN cycle. Its own
   // enable keeps it apart from cand, so the configuration read mux does not
@@ -530,12 +578,25 @@ module bdet_demod
   assign frag_wr_addr = {cand, frag[0], write_word};
   assign frag_wr_data = bits;
 
+  // The saved byte is stored one cycle after its part's last write, from
+  // the write's flops, which still hold then. Its enable reached the 384
+  // store flops through the candidate write compare (run rtl-3).
+  logic saved_go;
+
+  always_ff @(posedge demod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saved_go <= 1'b0;
+    end else begin
+      saved_go <= running & write_pending & write_last & ~part & ~write_killed;
+    end
+  end
+
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < CANDIDATES * 2; s++) begin
         saved_bits[s] <= '0;
       end
-    end else if (running && write_pending && write_last && !part && !write_killed) begin
+    end else if (saved_go) begin
       saved_bits[{cand, frag[0]}] <= saved_write;
     end
   end
@@ -563,7 +624,6 @@ module bdet_demod
     if (!rst_n) begin
       state        <= SCAN;
       head         <= '0;
-      scan_pointer <= '0;
       fetch_valid  <= 1'b0;
       scan_decide  <= 1'b0;
       done_valid   <= 1'b0;
@@ -611,35 +671,28 @@ module bdet_demod
         scanning: begin
           fetch_valid <= 1'b1;
           scan_decide <= fetch_valid;
-          if (!scan_decide) begin
-            scan_pointer <= scan_pointer + 6'd1;
-          end else if (!scan_ready) begin
-            scan_pointer <= head;
-            fetch_valid  <= 1'b0;
-            scan_decide  <= 1'b0;
-          end else if (scan_done) begin
-            if (scanned_pointer == head) begin
-              head <= next_pointer;
+          if (scan_decide) begin
+            if (!scan_ready) begin
+              fetch_valid <= 1'b0;
+              scan_decide <= 1'b0;
+            end else if (scan_done) begin
+              if (scanned_pointer == head) begin
+                head <= next_pointer;
+              end
+            end else if (scan_stale) begin
+              done_valid <= 1'b1;
+              done_index <= scanned_pointer;
+              if (scanned_pointer == head) begin
+                head <= next_pointer;
+              end else begin
+                fetch_valid <= 1'b0;
+                scan_decide <= 1'b0;
+              end
+            end else if (take) begin
+              fetch_valid <= 1'b0;
+              scan_decide <= 1'b0;
+              state       <= CONFIG;
             end
-            scan_pointer <= scan_pointer + 6'd1;
-          end else if (scan_stale) begin
-            done_valid <= 1'b1;
-            done_index <= scanned_pointer;
-            if (scanned_pointer == head) begin
-              head         <= next_pointer;
-              scan_pointer <= scan_pointer + 6'd1;
-            end else begin
-              scan_pointer <= head;
-              fetch_valid  <= 1'b0;
-              scan_decide  <= 1'b0;
-            end
-          end else if (take) begin
-            fetch_valid  <= 1'b0;
-            scan_decide  <= 1'b0;
-            scan_pointer <= scanned_pointer;
-            state        <= CONFIG;
-          end else begin
-            scan_pointer <= scan_pointer + 6'd1;
           end
         end
 
@@ -683,9 +736,6 @@ module bdet_demod
           state        <= SCAN;
           if (entry_index == head) begin
             head         <= head + 6'd1;
-            scan_pointer <= head + 6'd1;
-          end else begin
-            scan_pointer <= head;
           end
         end
       endcase
