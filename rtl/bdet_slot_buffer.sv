@@ -171,23 +171,32 @@ module bdet_slot_buffer (
   // Read multiplexers
   // ==========================================================================
 
-  // One-hot selects, so that each flop drives one bank's 64 bits and the
-  // multiplexer is a single AND-OR level.
-  logic [BANKS-1:0] lane_select;
-  logic [BANKS-1:0] dm_select;
+  // One-hot selects, so that the multiplexer is a single AND-OR level. The
+  // lane select has one copy for each sample of the word, so that each flop
+  // drives 16 gates at one bank's mouth instead of 64 along its channel.
+  // Each copy is marked keep, or synthesis merges them again.
+  localparam int SAMPLES = 4;
+
+  logic [SAMPLES-1:0][BANKS-1:0] lane_select;
+  logic [BANKS-1:0]              dm_select;
 
   // Each select holds from its read until the word is used two cycles later.
+  for (genvar j = 0; j < SAMPLES; j++) begin : g_lane_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_select[j] <= 4'b0001;
+      end else if (lane_go) begin
+        lane_select[j] <= 4'b0001 << lane_rd_chan[3:2];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_select <= 4'b0001;
-      dm_select   <= 4'b0001;
-    end else begin
-      if (lane_go) begin
-        lane_select <= 4'b0001 << lane_rd_chan[3:2];
-      end
-      if (dm_go) begin
-        dm_select <= 4'b0001 << dm_rd_chan[3:2];
-      end
+      dm_select <= 4'b0001;
+    end else if (dm_go) begin
+      dm_select <= 4'b0001 << dm_rd_chan[3:2];
     end
   end
 
@@ -195,8 +204,10 @@ module bdet_slot_buffer (
     lane_rd_data = '0;
     dm_rd_data   = '0;
     for (int k = 0; k < BANKS; k++) begin
-      lane_rd_data = lane_rd_data | ({64{lane_select[k]}} & bank_rdata[k]);
-      dm_rd_data   = dm_rd_data | ({64{dm_select[k]}} & bank_rdata[k]);
+      for (int j = 0; j < SAMPLES; j++) begin
+        lane_rd_data[16*j +: 16] = lane_rd_data[16*j +: 16] | ({16{lane_select[j][k]}} & bank_rdata[k][16*j +: 16]);
+      end
+      dm_rd_data = dm_rd_data | ({64{dm_select[k]}} & bank_rdata[k]);
     end
   end
 
