@@ -181,6 +181,7 @@ module bdet
   logic        er_clear_parity;
   logic [7:0]  done_seq;
   logic        done_seq_valid;
+  logic        done_seq_new;
 
   // demodulator to decoder
   logic        dec_req_valid;
@@ -392,6 +393,7 @@ module bdet
     .er_clear_parity    (er_clear_parity),
     .done_seq           (done_seq),
     .done_seq_valid     (done_seq_valid),
+    .done_seq_new       (done_seq_new),
     .status_index       (status_index),
     .status_best_hyp    (status_best_hyp),
     .status_best_metric (status_best_metric),
@@ -460,6 +462,7 @@ module bdet
     .release_cand       (dec_release_cand),
     .done_seq           (done_seq),
     .done_seq_valid     (done_seq_valid),
+    .done_seq_new       (done_seq_new),
     .er_rd_cand         (er_rd_cand),
     .er_rd_parity       (er_rd_parity),
     .er_rd_flags        (er_rd_flags),

@@ -51,6 +51,7 @@ module bdet_combiner
   input  logic                 er_clear_parity,
   output logic [7:0]           done_seq,
   output logic                 done_seq_valid,
+  output logic                 done_seq_new,
 
   // status
   input  logic [4:0]           status_index,
@@ -767,7 +768,10 @@ module bdet_combiner
   // because the margin compare into all 256 flag enables was the longest
   // path at placement. The pending set comes first in that cycle, so a
   // decoder clear or candidate write in that cycle still wins. A candidate
-  // write in the erase cycle itself drops it. Reads see the pending set.
+  // write in the erase cycle itself drops it through the written terms of
+  // erase, so the erased candidate is not compared again here (the compare
+  // after the strength compare was the combiner's longest path in run
+  // clean-2). Reads see the pending set.
   logic [4:0] pending_cand;
   logic       pending_parity;
   logic [1:0] pending_frag;
@@ -780,7 +784,7 @@ module bdet_combiner
       pending_parity <= 1'b0;
       pending_frag   <= '0;
     end else begin
-      erase_pending  <= erase & ~(cand_write & (cand_write_index == erase_cand));
+      erase_pending  <= erase;
       pending_cand   <= erase_cand;
       pending_parity <= erase_parity;
       pending_frag   <= erase_frag;
@@ -829,6 +833,17 @@ module bdet_combiner
     end else if (finish_valid) begin
       done_seq       <= end_seq;
       done_seq_valid <= 1'b1;
+    end
+  end
+
+  // done_seq_new marks the first cycle of each new done_seq, for the
+  // decoder's clock gate. It runs on the free clock, so that it falls again
+  // after one cycle whatever the gate does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seq_new <= 1'b0;
+    end else begin
+      done_seq_new <= finish_valid;
     end
   end
 

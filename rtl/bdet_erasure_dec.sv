@@ -27,6 +27,7 @@ module bdet_erasure_dec (
   // combiner
   input  logic [7:0]  done_seq,
   input  logic        done_seq_valid,
+  input  logic        done_seq_new,
   output logic [4:0]  er_rd_cand,
   output logic        er_rd_parity,
   input  logic [3:0]  er_rd_flags,
@@ -211,9 +212,25 @@ module bdet_erasure_dec (
   // Clock gate
   // ==========================================================================
 
+  logic write_store0;
+  logic write_store1;
+  logic request_entered;
+
+  // A pending packet's slot becomes combined only in the cycle after a
+  // request is entered or after done_seq moves, so the gate opens in those
+  // two cycles rather than on the 32 sequence compares, which missed as the
+  // gate's enable at the clock tree stage (run clean-2).
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_entered <= 1'b0;
+    end else begin
+      request_entered <= request_valid;
+    end
+  end
+
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (busy | any_ready | (|slot_combined) | req_valid | request_valid | cand_write | frag_wr_en | (|count_event)),
+    .en      (busy | any_ready | done_seq_new | request_entered | req_valid | request_valid | cand_write | frag_wr_en | write_store0 | write_store1 | (|count_event)),
     .test_en (test_en),
     .gclk    (dec_clk)
   );
@@ -276,12 +293,44 @@ module bdet_erasure_dec (
   // Fragment store
   // ==========================================================================
 
-  // FRAG0 holds fragments 0 and 1, FRAG1 fragments 2 and 3. A demodulator
-  // write takes its memory in the cycle given, and a read of ours on that
-  // memory waits.
+  // FRAG0 holds fragments 0 and 1, FRAG1 fragments 2 and 3. Each store
+  // registers the write enable and byte enables of the demodulator's writes
+  // to it, one cycle before they reach its pins, because the byte-enable
+  // compare and the write's kill term crossed the east band into 64
+  // byte-mask pins and missed after the route (run so-14). The write's data
+  // and address come straight from demodulator flops, which hold for three
+  // cycles after a write request. A registered write takes its memory in
+  // its cycle, and a read of ours on that memory waits.
+  logic [7:0] write_be0;
+  logic [7:0] write_be1;
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_store0 <= 1'b0;
+      write_store1 <= 1'b0;
+    end else begin
+      write_store0 <= frag_wr_en & ~frag_wr_sel;
+      write_store1 <= frag_wr_en & frag_wr_sel;
+    end
+  end
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_be0 <= '0;
+    end else if (frag_wr_en && !frag_wr_sel) begin
+      write_be0 <= frag_wr_be;
+    end
+  end
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_be1 <= '0;
+    end else if (frag_wr_en && frag_wr_sel) begin
+      write_be1 <= frag_wr_be;
+    end
+  end
+
   logic        read_try;
-  logic        write_store0;
-  logic        write_store1;
   logic        read_blocked;
   logic        read_go;
   logic        read_store0;
@@ -291,8 +340,6 @@ module bdet_erasure_dec (
   logic [63:0] rdata_store1;
 
   assign read_try     = (state == READ) & read_needed;
-  assign write_store0 = frag_wr_en & ~frag_wr_sel;
-  assign write_store1 = frag_wr_en & frag_wr_sel;
   assign read_blocked = read_frag[1] ? write_store1 : write_store0;
   assign read_go      = read_try & ~read_blocked;
   assign read_store0  = read_go & ~read_frag[1];
@@ -305,7 +352,7 @@ module bdet_erasure_dec (
     .we    (write_store0),
     .addr  (write_store0 ? frag_wr_addr : read_addr),
     .wdata (frag_wr_data),
-    .be    (frag_wr_be),
+    .be    (write_be0),
     .rdata (rdata_store0)
   );
 
@@ -315,7 +362,7 @@ module bdet_erasure_dec (
     .we    (write_store1),
     .addr  (write_store1 ? frag_wr_addr : read_addr),
     .wdata (frag_wr_data),
-    .be    (frag_wr_be),
+    .be    (write_be1),
     .rdata (rdata_store1)
   );
 

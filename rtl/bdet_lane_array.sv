@@ -50,6 +50,7 @@ module bdet_lane_array
   input  logic        er_clear_parity,
   output logic [7:0]  done_seq,
   output logic        done_seq_valid,
+  output logic        done_seq_new,
 
   // status and counters
   input  logic [4:0]  status_index,
@@ -216,6 +217,7 @@ module bdet_lane_array
     .er_clear_parity    (er_clear_parity),
     .done_seq           (done_seq),
     .done_seq_valid     (done_seq_valid),
+    .done_seq_new       (done_seq_new),
     .status_index       (status_index),
     .status_best_hyp    (status_best_hyp),
     .status_best_metric (status_best_metric),
