@@ -53,6 +53,7 @@ module bdet_claim_queue
   claim_t [QUEUE_DEPTH-1:0]    entry_claim;
   logic [QUEUE_DEPTH-1:0][4:0] entry_half;
   logic [QUEUE_DEPTH-1:0]      entry_stale_next;
+  logic [QUEUE_DEPTH-1:0]      entry_write_match;
 
   logic       retire;
   logic       head_ready;
@@ -203,7 +204,8 @@ module bdet_claim_queue
     claim_t     claim;
     logic       stale_hit;
 
-    assign stale_hit = cand_write & valid & (claim.cand == cand_write_index);
+    assign entry_write_match[e] = valid & (claim.cand == cand_write_index);
+    assign stale_hit            = cand_write & entry_write_match[e];
 
     always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -336,10 +338,13 @@ module bdet_claim_queue
   // of the selected entry, so the flop always equals the entry at the last
   // scan_index. The demodulator sends the index both binary and one-hot
   // (scan_one_hot), so that no decode stands ahead of the 64-way selection.
+  // The candidate write enters the stale bit after the selection, because
+  // it arrives late through its fan-out to every unit (run rtl-4).
   logic [QUEUE_DEPTH-1:0]   scan_hit;
   entry_t [QUEUE_DEPTH-1:0] scan_masked;
   entry_t                   scan_select;
   logic                     scan_select_stale;
+  logic                     scan_select_match;
   logic                     scan_push;
   entry_t                   scan_next;
 
@@ -351,9 +356,11 @@ module bdet_claim_queue
   always_comb begin
     scan_select       = '0;
     scan_select_stale = 1'b0;
+    scan_select_match = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       scan_select       = scan_select | scan_masked[e];
-      scan_select_stale = scan_select_stale | (scan_hit[e] & entry_stale_next[e]);
+      scan_select_stale = scan_select_stale | (scan_hit[e] & entry_stale[e]);
+      scan_select_match = scan_select_match | (scan_hit[e] & entry_write_match[e]);
     end
   end
 
@@ -364,7 +371,7 @@ module bdet_claim_queue
     if (scan_push) begin
       scan_next = '{valid: 1'b1, tested: 1'b0, done: 1'b0, stale: push_stale, hyp: '0, claim: push_load_claim};
     end else begin
-      scan_next.stale = scan_select_stale;
+      scan_next.stale = scan_select_stale | (cand_write & scan_select_match);
       if (retire && head[5:0] == scan_index) begin
         scan_next.valid = 1'b0;
       end
