@@ -129,6 +129,7 @@ module bdet
   logic [23:0] cmd_freq;
   logic [15:0] cmd_rate;
   logic        cmd_ack_toggle;
+  logic        cand_command;
   logic        axi_in_reset;
   logic        core_in_reset;
   logic [15:0] margin;
@@ -307,6 +308,7 @@ module bdet
     .cmd_ack_toggle   (cmd_ack_toggle),
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
+    .cand_command     (cand_command),
     .close_req        (close_req),
     .close_chan       (close_chan),
     .close_half       (close_half),
@@ -450,6 +452,7 @@ module bdet
     .test_en            (test_en),
     .cand_write         (cand_write),
     .cand_write_index   (cand_write_index),
+    .cand_command       (cand_command),
     .req_valid          (dec_req_valid),
     .req_ready          (dec_req_ready),
     .req_cand           (dec_req_cand),

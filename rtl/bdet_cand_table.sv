@@ -22,6 +22,7 @@ module bdet_cand_table
   output logic        cmd_ack_toggle,
   output logic        cand_write,
   output logic [4:0]  cand_write_index,
+  output logic        cand_command,
 
   // slot closing
   input  logic        close_req,
@@ -110,6 +111,11 @@ module bdet_cand_table
   assign cmd_ack_toggle   = seen;
   assign cand_write       = commit_go;
   assign cand_write_index = cmd_index;
+
+  // cand_command is high from a command's toggle until it is taken, so it
+  // covers every cand_write. It opens clock gates that would otherwise wait
+  // for cand_write at the end of its fan-out.
+  assign cand_command = cmd_toggle != seen;
 
   // ==========================================================================
   // Sequence

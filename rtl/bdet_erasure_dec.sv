@@ -11,6 +11,7 @@ module bdet_erasure_dec (
   // candidate writes
   input  logic        cand_write,
   input  logic [4:0]  cand_write_index,
+  input  logic        cand_command,
 
   // requests from the demodulator
   input  logic        req_valid,
@@ -219,7 +220,11 @@ module bdet_erasure_dec (
   // A pending packet's slot becomes combined only in the cycle after a
   // request is entered or after done_seq moves, so the gate opens in those
   // two cycles rather than on the 32 sequence compares, which missed as the
-  // gate's enable at the clock tree stage (run clean-2).
+  // gate's enable at the clock tree stage (run clean-2). A candidate write
+  // opens it through cand_command, which is high from the command's toggle
+  // on, because cand_write itself missed as the enable (runs rtl-4, rtl-5).
+  // Clocks in the cycles before the command is taken reload only pulses and
+  // copies of unchanged values.
   always_ff @(posedge dec_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_entered <= 1'b0;
@@ -230,7 +235,7 @@ module bdet_erasure_dec (
 
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (busy | any_ready | done_seq_new | request_entered | req_valid | request_valid | cand_write | frag_wr_en | write_store0 | write_store1 | (|count_event)),
+    .en      (busy | any_ready | done_seq_new | request_entered | req_valid | request_valid | cand_command | frag_wr_en | write_store0 | write_store1 | (|count_event)),
     .test_en (test_en),
     .gclk    (dec_clk)
   );
