@@ -245,10 +245,10 @@ module bdet_demod
 
   // The scan pointer rests on the claim under work, so scan_index comes
   // straight from a flop. The queue gets copies of scan_pointer of its own,
-  // the binary scan_index and the one-hot scan_one_hot, marked keep so
-  // that they are placed at the queue's entry multiplexer across the core.
-  // The 64-way decode behind the demodulator's own flop was the longest path
-  // of the clock tree database in runs clean-2 and rtl-3.
+  // the binary scan_index and the one-hot scan_one_hot, marked keep so that
+  // synthesis does not merge them, and its selection needs no decode. The
+  // decode behind the demodulator's own flop missed on the clock tree
+  // database in runs clean-2 (-0.109 ns) and rtl-3 (-0.727 ns).
   logic [5:0] scan_pointer_next;
 
   always_comb begin
