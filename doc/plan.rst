@@ -420,6 +420,12 @@ write has already cleared them for the new burst. The packet output is a
 two-entry skid buffer, so every packet port output comes straight from a
 register.
 
+The decoder registers the write enable and the byte enables of every
+demodulator write beside the fragment store macro that it goes to, so a write
+reaches the macro one cycle after the demodulator issues it. The write's data
+and address come from demodulator registers that hold for three cycles after
+the request. A decoder read of that macro waits in the cycle of the write.
+
 5 Memories
 ==========
 
@@ -647,11 +653,50 @@ Commit   Change                                               Reason
 e1f3c7c  The decoder neither releases nor clears the flags    Failing test: the bench's rewrite run
          of a packet whose candidate is written during its    writes candidate 2 during its packet, and
          decode (sections 4.8 and 4.9)                        the block hung with smp_ready low
+97cffa3  The demodulator sends the claim queue its scan       Timing report, clean-2's clock tree
+         index from flops of its own, binary and one-hot,     database: -0.109 ns from u_demod.scan_index
+         and the queue's push bypass compares a binary push   and -0.897 ns from push_select[58] into
+         index instead of reducing the one-hot push select    u_claim_queue.scan_entry[30]
+97cffa3  The test pointer's stale copy takes each entry's     Timing report, clean-2's clock tree
+         own candidate write compare                          database: -0.045 ns on next_select[62] to
+                                                              u_claim_queue.test_stale
+97cffa3  The demodulator stores the saved boundary byte one   Timing report, run rtl-3's clock tree
+         cycle after its part's last write                    database: -0.060 ns into 223
+                                                              u_demod.saved_bits flops through the
+                                                              candidate write compare
+9760d96  The lane read multiplexer has one select flop for    Timing report, run eco-17's routed
+         each sample of the word                              database: u_slot_buffer.lane_select[3]
+                                                              to u_lane_seq.shift_data[45] through an
+                                                              inv_1 left with 409 fF
+4de7efb  The decoder registers the write enable and byte      Timing reports, runs eco-10 and eco-12:
+         enables of each demodulator write beside its         FRAG0 and FRAG1 A_BM and A_WEN missed by
+         fragment store macro (section 4.9)                   up to 0.556 ns from u_demod.write_word
+4de7efb  The decoder's clock gate opens in the cycle after a  Timing report, clean-2's clock tree
+         request is entered or after done_seq moves, instead  database: -0.135 ns from done_seq[6] to
+         of on its 32 sequence compares                       the gate enable of u_erasure_dec
+4de7efb  The combiner's erase decision no longer compares     Timing report, clean-2's clock tree
+         the erased candidate with a candidate write, which   database: -0.286 ns from top_strength[1]
+         its written terms already exclude                    to erase_pending
+64f2f72  The candidate write enters the claim queue's scan    Timing report, run rtl-4's clock tree
+         register stale bit after the 64-way selection        database: -0.115 ns from cmd_ack_toggle
+                                                              through cand_write into scan_entry[30]
+674aa30  The decoder's clock gate opens on cand_command, a    Timing reports, runs rtl-4 and rtl-5:
+         command toggled and not yet taken, instead of on     -0.105 and -0.715 ns from
+         cand_write                                           u_cand_table.state to the gate enable
 =======  ===================================================  ==========================================
 
-The change adds one register and an AND term on the release and the flag
-clear. Every layout figure up to run eco-16, place-9 aside, comes from the
-netlist of the frozen commit. The flow ran again from synthesis on the
-changed RTL in run clean-2: its synthesized cell area (1,357,690 um2) sizes
-the core at 52% to 2,546.40 x 1,818.18 um, in a die of 2,586.72 x 1,863.54
-um, 1.44 um narrower than the frozen outline.
+The first change (e1f3c7c) adds one register and an AND term on the
+release and the flag clear. Every layout figure up to run eco-16, place-9
+aside, comes from the netlist of the frozen commit. The flow ran again from
+synthesis on the changed RTL in run clean-2: its synthesized cell area
+(1,357,690 um2) sizes the core at 52% to 2,546.40 x 1,818.18 um, in a die of
+2,586.72 x 1,863.54 um, 1.44 um narrower than the frozen outline.
+
+The timing changes of commits 97cffa3 to 674aa30 add 1,819 logic cells
+(91,966 in all, run rtl-6). Their synthesized cell area of 1,369,965 um2
+sizes the core at 52% to 2,553.12 x 1,821.96 um, in a die of 2,593.44 x
+1,867.32 um, 5.28 um wider and 3.78 um taller than the frozen outline. Inside
+the frozen core the same cells start at 52.26% utilization. None of these
+changes moves a cycle that this specification names: the combiner still
+updates the best in cycle 3 after the last lane result, and a test still
+takes 2,048 cycles.

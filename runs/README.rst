@@ -80,4 +80,8 @@ clean-2    768019b  make signoff  8, 90,147 logic    -0.71     -4.9      -0.03  
 so-14      768019b  sign-off      8, 90,147 logic    -0.71     -4.9      -0.03      0         0        1,357,690   route.rst
 eco-17     ad13fb4  ECO round 4   8, 90,147 logic    -0.96     -1.3      -0.19      0         0        1,357,690   route.rst
 eco-18     draft    ECO round 3   8, 90,147 logic    n/a       n/a       n/a        n/a       stopped  1,357,690   route.rst
+rtl-3      draft    clock tree    8                  -0.61     -2.08     0.02       n/a       n/a      1,362,411   rtl.rst
+rtl-4      4de7efb  clock tree    8, 92,000 logic    -0.03     -0.08     0.01       n/a       n/a      1,370,262   rtl.rst
+rtl-5      draft    clock tree    8                  -0.65     -2.07     -0.15      n/a       n/a      1,361,584   rtl.rst
+rtl-6      674aa30  clock tree    8, 91,966 logic    -0.10     -0.24     0.02       n/a       n/a      1,369,965   rtl.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
