@@ -129,6 +129,7 @@ module bdet
   logic [23:0] cmd_freq;
   logic [15:0] cmd_rate;
   logic        cmd_ack_toggle;
+  logic        cand_command;
   logic        axi_in_reset;
   logic        core_in_reset;
   logic [15:0] margin;
@@ -167,6 +168,7 @@ module bdet
   logic [5:0]  tested_index;
   logic [5:0]  tested_hyp;
   logic [5:0]  dm_scan_index;
+  logic [63:0] dm_scan_one_hot;
   entry_t      dm_scan_entry;
   logic        dm_done_valid;
   logic [5:0]  dm_done_index;
@@ -180,6 +182,7 @@ module bdet
   logic        er_clear_parity;
   logic [7:0]  done_seq;
   logic        done_seq_valid;
+  logic        done_seq_new;
 
   // demodulator to decoder
   logic        dec_req_valid;
@@ -305,6 +308,7 @@ module bdet
     .cmd_ack_toggle   (cmd_ack_toggle),
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
+    .cand_command     (cand_command),
     .close_req        (close_req),
     .close_chan       (close_chan),
     .close_half       (close_half),
@@ -348,6 +352,7 @@ module bdet
     .tested_index     (tested_index),
     .tested_hyp       (tested_hyp),
     .scan_index       (dm_scan_index),
+    .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index)
@@ -390,6 +395,7 @@ module bdet
     .er_clear_parity    (er_clear_parity),
     .done_seq           (done_seq),
     .done_seq_valid     (done_seq_valid),
+    .done_seq_new       (done_seq_new),
     .status_index       (status_index),
     .status_best_hyp    (status_best_hyp),
     .status_best_metric (status_best_metric),
@@ -409,6 +415,7 @@ module bdet
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
     .scan_index       (dm_scan_index),
+    .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index),
@@ -445,6 +452,7 @@ module bdet
     .test_en            (test_en),
     .cand_write         (cand_write),
     .cand_write_index   (cand_write_index),
+    .cand_command       (cand_command),
     .req_valid          (dec_req_valid),
     .req_ready          (dec_req_ready),
     .req_cand           (dec_req_cand),
@@ -457,6 +465,7 @@ module bdet
     .release_cand       (dec_release_cand),
     .done_seq           (done_seq),
     .done_seq_valid     (done_seq_valid),
+    .done_seq_new       (done_seq_new),
     .er_rd_cand         (er_rd_cand),
     .er_rd_parity       (er_rd_parity),
     .er_rd_flags        (er_rd_flags),

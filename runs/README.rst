@@ -93,4 +93,8 @@ tests-7    2c0f8a7  sky130 bench  8, one gate off    n/a       n/a       n/a    
 tests-8    440ccae  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 tests-9    faaf70e  sky130 bench  8, 103,828 sky130  n/a       n/a       n/a        n/a       n/a      n/a         function.rst
 handoff-1  6dbc1f4  hand-off      8, 90,147 logic    -0.71     -4.9      -0.03      n/a       n/a      1,357,690   handoff.rst
+rtl-3      draft    clock tree    8                  -0.61     -2.08     0.02       n/a       n/a      1,362,411   rtl.rst
+rtl-4      4de7efb  clock tree    8, 92,000 logic    -0.03     -0.08     0.01       n/a       n/a      1,370,262   rtl.rst
+rtl-5      draft    clock tree    8                  -0.65     -2.07     -0.15      n/a       n/a      1,361,584   rtl.rst
+rtl-6      674aa30  clock tree    8, 91,966 logic    -0.10     -0.24     0.02       n/a       n/a      1,369,965   rtl.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
