@@ -7,8 +7,10 @@
 ROUTE_CORES ?= 8
 export ROUTE_CORES
 
-# The flow's last database, after three ECO rounds
-ECO_LAST = 9_eco
+# The ECO rounds, each on the last one's database, and the flow's last
+# database, which holds the best of them
+ECO_ROUNDS = 7_eco 8_eco 9_eco
+ECO_LAST   = eco_best
 
 VIEWS    = $(BUILD)/views
 KLAYOUT  = klayout -zz -r flow/gds.py
@@ -62,6 +64,20 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_final_gds.hash
 # ECO rounds
 # ============================================================================
 
+# KLayout takes the format from the file name, so the partial file ends in
+# .gds too.
+
+# stage name
+define eco_gds
+$(STAMPS)/$(1)_gds.hash: flow/gds.py $(BUILD)/$(1).def
+
+$(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.hash
+	$(call RUN_TIME,$(1)_gds) \
+	  $(KLAYOUT) -rd def_file=$(BUILD)/$(1).def -rd gds_file=$(BUILD)/$(1).tmp.gds \
+	  > $(LOGS)/$(1)_gds.log 2>&1 || (tail -30 $(LOGS)/$(1)_gds.log; exit 1)
+	mv $(BUILD)/$(1).tmp.gds $$@
+endef
+
 # The first round starts from the final database, and each later one from
 # the last round's database and extraction.
 
@@ -79,13 +95,7 @@ $(BUILD)/$(1).def $(BUILD)/$(1).v $(BUILD)/$(1).sdc: $(BUILD)/$(1).odb
 
 $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef): $(BUILD)/$(1).odb
 
-$(STAMPS)/$(1)_gds.hash: flow/gds.py $(BUILD)/$(1).def
-
-$(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.hash
-	$(call RUN_TIME,$(1)_gds) \
-	  $(KLAYOUT) -rd def_file=$(BUILD)/$(1).def -rd gds_file=$(BUILD)/$(1).tmp.gds \
-	  > $(LOGS)/$(1)_gds.log 2>&1 || (tail -30 $(LOGS)/$(1)_gds.log; exit 1)
-	mv $(BUILD)/$(1).tmp.gds $$@
+$(call eco_gds,$(1))
 endef
 
 round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
@@ -93,6 +103,20 @@ round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
 $(eval $(call eco_round,7_eco,6_final,))
 $(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco)))
 $(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
+
+# A round can end worse than the one before it, so the flow's last database
+# is a copy of the round with the best slack after its route, with its
+# netlist, SDC and extraction (reports/eco_best.rpt gives the scores).
+$(STAMPS)/eco_best.hash: flow/eco_best.tcl $(foreach round,$(ECO_ROUNDS),$(BUILD)/$(round).odb)
+
+$(BUILD)/eco_best.odb: $(STAMPS)/eco_best.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	tclsh flow/eco_best.tcl $(BUILD) eco_best $(ECO_ROUNDS) > $(LOGS)/eco_best.log 2>&1 \
+	  || (tail -30 $(LOGS)/eco_best.log; exit 1)
+
+$(BUILD)/eco_best.def $(BUILD)/eco_best.v $(BUILD)/eco_best.sdc: $(BUILD)/eco_best.odb
+
+$(eval $(call eco_gds,eco_best))
 
 # ============================================================================
 # Hand-off views

@@ -26,13 +26,13 @@ xcheck:
 	scripts/xcheck.sh
 
 scan-shift:
-	scripts/scan_shift.sh
+	scripts/scan_shift.sh $(BUILD)/$(ECO_LAST).odb
 
 idle-power:
-	scripts/idle_power.sh
+	scripts/idle_power.sh $(BUILD)/$(ECO_LAST).odb
 
 clock-insertion:
-	scripts/clock_insertion.sh
+	scripts/clock_insertion.sh $(BUILD)/$(ECO_LAST).odb
 
 antenna-strict:
 	scripts/antenna_strict.py $(BUILD)/$(ECO_LAST).gds
