@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
 set stage       [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
 set first_round [expr {$input_stage eq "6_final"}]
+set start [clock seconds]
 
 eco_load_corners $input_stage.odb
 set block [ord::get_db_block]
@@ -34,9 +35,12 @@ if {$first_round} {
   }
 }
 report_slack $report before {slow typ fast}
+set arrivals_before [eco_clock_arrivals]
 
 remove_fillers
 set placed [eco_placement]
+set connections [eco_net_connections]
+eco_route_start
 
 if {$first_round} {
   puts $report [format "%-28s %8d" "clock stub buffers" [eco_clock_stubs 150.0]]
@@ -65,32 +69,11 @@ foreach {corner r_scale c_scale} {slow 1.10 1.25 typ 1.0 1.0 fast 1.0 0.88} {
 }
 estimate_parasitics -placement
 
-# Every round routes all nets again, and the new route changes each net's
-# load: from eco-13's route to eco-15a's, nets over 50 fF kept their
-# capacitance at the median, and grew by 1.24 times at the 95th percentile
-# and 1.43 times at the 99th (6,901 nets). The repair therefore reads the
-# slow extraction with 1.25 times its capacitance, so that the drivers it
-# sizes still hold after the route. A third round with this guard band
-# took eco-15a's -0.474 ns to -0.054 ns (eco-16), where third rounds without
-# it went from -0.536 to -0.556 ns (eco-12) and from -0.279 to -0.714 ns
-# (clean-2); but a fourth round with it on clean-2's database went from
-# -0.714 to -0.957 ns and lost hold (eco-17), since the route also moves the
-# clock tree's nets. The typical and fast extractions, which hold reads,
-# stay as they are, and the report's repaired line reads the guarded slow
-# corner.
-set guard_band 1.25
-set text [read [set channel [open ${extraction}_slow.spef]]]
-close $channel
-if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> slow_scale]} {
-  error "no capacitance unit in ${extraction}_slow.spef"
-}
-set channel [open $build_dir/${stage}_repair_slow.spef w]
-puts -nonewline $channel [regsub {\*C_UNIT [0-9.]+ PF} $text \
-  "*C_UNIT [expr {$slow_scale * $guard_band}] PF"]
-close $channel
-unset text
-read_spef -corner slow $build_dir/${stage}_repair_slow.spef
-foreach corner {typ fast} {
+# The round keeps the wires of every net whose pins stay, so those nets
+# keep the load that the extraction gives them. The slow extraction is read
+# as it is: the 1.25 guard band of eco-16 stood for the growth of a net's
+# load when the round routed every net again.
+foreach corner {slow typ fast} {
   read_spef -corner $corner ${extraction}_$corner.spef
 }
 
@@ -98,16 +81,25 @@ foreach corner {typ fast} {
 # Repair
 # ============================================================================
 
-# Repaired to zero margin, eco-9 read +0.003 ns on its estimates and -1.018
-# ns after the route. Buffer removal joins loads behind one driver again, so
-# it stays off. A 400 um wire limit put 4,634 buffers on 3,284 nets and left
-# the repair at -0.439 ns against -0.119 ns (eco-11), so wires are buffered
-# by slew and load alone.
-set setup_margin 0.15
-set hold_margin  0.10
+# Buffer removal joins loads behind one driver again, so it stays off. A
+# 400 um wire limit put 4,634 buffers on 3,284 nets and left the repair at
+# -0.439 ns against -0.119 ns (eco-11), so wires are buffered by slew and
+# load alone.
 repair_design -slew_margin 20 -cap_margin 20
 eco_split_wide_nets 8 sg13g2_buf_4
+
+# Sizing and pin swaps first, then buffers only on the paths that sizing
+# left failing. Only the rerouted nets can move from the extraction, so the
+# setup margin is small.
+set setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
+report_slack $report sized {slow}
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Hold at every loaded corner, with the margin that left no hold miss at
+# sign-off on this kit.
+set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
 report_slack $report repaired {slow typ fast}
 
@@ -124,13 +116,20 @@ lassign [eco_changes $placed] added resized moved
 # Route and outputs
 # ============================================================================
 
-lassign [eco_route_all $report_dir $stage] rerouted violations
+set changed [eco_changed_nets $placed $connections]
+set route_start [clock seconds]
+lassign [eco_route_changed $changed $report_dir $stage] taken_up violations
+set route_seconds [expr {[clock seconds] - $route_start}]
+
 puts $report ""
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
-puts $report [format "%-28s %8d" "nets routed again" $rerouted]
+puts $report [format "%-28s %8d" "nets changed" [llength $changed]]
+puts $report [format "%-28s %8d" "nets taken up on DRT-1231" $taken_up]
+puts $report [format "%-28s %8d" "nets routed again" [expr {[llength $changed] + $taken_up}]]
 puts $report [format "%-28s %8d" "router violations" $violations]
+puts $report [format "%-28s %8d s" "route" $route_seconds]
 if {$violations > 0} {
   puts "WARNING: ECO routing left $violations violations, listed in $report_dir/${stage}_drc.rpt"
 }
@@ -140,5 +139,10 @@ eco_write_outputs $stage
 # The extraction after the outputs are written leaves them untouched.
 eco_extract_corners $build_dir/${stage}_after
 report_slack $report after {slow typ fast}
+
+lassign [eco_arrival_change $arrivals_before [eco_clock_arrivals]] change pin compared
+puts $report ""
+puts $report [format "%-28s %8.3f ns at %s (%d pins)" "largest clock arrival change" $change $pin $compared]
+puts $report [format "%-28s %8d s" "round" [expr {[clock seconds] - $start}]]
 close $report
 puts [read [open $report_dir/$stage.rpt]]

@@ -223,55 +223,163 @@ proc eco_split_wide_nets {limit buffer} {
 # Routing and outputs
 # ============================================================================
 
-# Every signal net is routed again from a fresh global route. An incremental
-# route that kept the untouched nets' wires (global_route -start_incremental
-# and -end_incremental, wires destroyed on the nets it touched) read over a
-# million router violations by the end of its first iteration on the
-# route-12 database (eco-2), where the full route had ended with none. With
-# unchanged cells locked, a route of only the touched nets (eco-15b, 880 of
-# 113,135 nets) stopped three times with DRT-1231 on pins beside the edits
-# (_362948_/SCD, _247581_/A1, ...), each time on other pins after the wires
-# round the last ones were taken up, and was given up.
-#
-# Antenna diodes are repaired on the global route first, as the route stage
-# does, and then after the detailed route until check_antennas finds no net,
-# for up to five rounds. repair_antennas's return value does not tell
-# whether a violation is left: eco-13 routed five rounds where the third had
-# found none. With the repair on the global route, the first detailed route
-# of a second round left 36 antenna violations against 131 without it
-# (eco-15a and eco-14).
-proc eco_route_all {report_dir prefix} {
-  set block [ord::get_db_block]
+# name -> sorted pins, for every signal and clock net
+proc eco_net_connections {} {
+  set connections {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [eco_connections $net]
+  }
+  return $connections
+}
+
+# Nets whose pins changed or moved: every net on a new, resized or moved
+# cell, and every net whose connections differ from the saved ones.
+proc eco_changed_nets {placed connections} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      lassign [dict get $placed $name] location master status
+      if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {![dict exists $connections [$net getName]]
+        || [eco_connections $net] ne [dict get $connections [$net getName]]} {
+      dict set changed [$net getName] $net
+    }
+  }
+  return [dict values $changed]
+}
+
+# Layers and capacity as at the route stage, and the incremental global
+# route opened before any edit, so that it follows every net the edits touch.
+proc eco_route_start {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.50
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+  global_route -start_incremental
+}
+
+# Detailed route that keeps every existing wire. On a database with kept
+# wires the router can stop with DRT-1231 on a pin that holds a kept wire
+# but has no access point inside the router's current window (eco-15b,
+# eco-18). The wires of every net on the named pins are then taken up and
+# the route runs again, up to route_tries times. Returns the nets taken up.
+set route_tries 4
+
+proc eco_detailed_route {route_options} {
+  set block [ord::get_db_block]
+  set taken_up {}
+  for {set try 1} {1} {incr try} {
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_options]} message]} {
+      return $taken_up
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $try >= $::route_tries} {
+      error "detailed route stopped on try $try: $message"
+    }
+    set nets {}
+    foreach {- name} $pins {
+      set name [string map {PIN/ ""} $name]
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm ne "NULL" ? [$bterm getNet] : "NULL"}]
+      }
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend nets [$net getName]
+    }
+    puts "ECO route try $try: DRT-1231 on [expr {[llength $pins] / 2}] pins, wires taken up on [llength $nets] nets"
+    if {[llength $nets] == 0} {
+      error "detailed route stopped on try $try: DRT-1231 on pins without kept wires"
+    }
+    lappend taken_up {*}$nets
+  }
+}
+
+# Only the changed nets lose their wires, and the incremental global route
+# gives them new guides. Antenna diodes are repaired after the detailed route
+# only, until check_antennas finds no net, for up to five rounds, since
+# repair_antennas's return value does not tell whether a violation is left
+# (eco-13). Before the detailed route, on a database that holds wires,
+# repair_antennas turns the global route of every net without a wire into a
+# wire and leaves it there. The router then read those wires as routed,
+# stopped with DRT-1231 on pins that they cross and counted 16,522
+# violations in its first iteration (eco-19).
+proc eco_route_changed {nets report_dir prefix} {
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
     }
   }
-  global_route -congestion_iterations 40 -critical_nets_percentage 0 \
-    -congestion_report_file $report_dir/${prefix}_congestion.rpt -allow_congestion -verbose
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  set channel [open $report_dir/${prefix}_rerouted.txt w]
+  puts $channel [join [lsort [lmap net $nets {$net getName}]] \n]
+  close $channel
+  global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt \
+    -allow_congestion -verbose
+
+  # New cells and diodes get their supply pins before the router reads them.
+  global_connect
+  save_stage ${prefix}_groute.odb
 
   set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
-  set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 -droute_end_iter 30]
-  detailed_route {*}$route_options
+  set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -drc_report_iter_step 1 \
+    -verbose 1 -droute_end_iter 30]
+  set taken_up [eco_detailed_route $route_options]
   for {set round 0} {$round < 5} {incr round} {
     set nets_over [check_antennas]
     puts "ECO antenna round $round: $nets_over nets over the limit"
     if {$nets_over == 0} break
     repair_antennas sg13g2_antennanp
-    detailed_route {*}$route_options
+    lappend taken_up {*}[eco_detailed_route $route_options]
   }
   check_antennas -report_file $report_dir/${prefix}_antennas.rpt
   set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  return [list $rerouted [drt::detailed_route_num_drvs]]
+  return [list [llength [lsort -unique $taken_up]] [drt::detailed_route_num_drvs]]
+}
+
+# Latest clock arrival at every register and macro clock pin. With three
+# corners loaded the latest is the slow corner's.
+proc eco_clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# largest change (ns), its pin, and the pins compared
+proc eco_arrival_change {before after} {
+  set largest 0.0
+  set where ""
+  set compared 0
+  dict for {pin arrival} $after {
+    if {![dict exists $before $pin]} continue
+    incr compared
+    set change [expr {$arrival - [dict get $before $pin]}]
+    if {abs($change) > abs($largest)} {
+      set largest $change
+      set where $pin
+    }
+  }
+  return [list $largest $where $compared]
 }
 
 # Fill, supplies, and the database, DEF, netlist and SDC of the stage. A
