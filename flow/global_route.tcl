@@ -78,9 +78,8 @@ report_slack $report global {slow typ fast}
 set setup_margin 0.10
 set hold_margin  0.05
 
-# The tree's cells stay where the clock tree stage put them. Legalizing the
-# first repair moved cells up to 299 um and took hold from -0.04 to -0.43 ns
-# at the slow corner (run cts-12 at global route).
+# The tree's cells stay where the clock tree stage put them, since the
+# legalization after a repair moved cells up to 299 um (cts-12's tree).
 set clock_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
