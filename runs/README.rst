@@ -97,4 +97,11 @@ rtl-3      draft    clock tree    8                  -0.61     -2.08     0.02   
 rtl-4      4de7efb  clock tree    8, 92,000 logic    -0.03     -0.08     0.01       n/a       n/a      1,370,262   rtl.rst
 rtl-5      draft    clock tree    8                  -0.65     -2.07     -0.15      n/a       n/a      1,361,584   rtl.rst
 rtl-6      674aa30  clock tree    8, 91,966 logic    -0.10     -0.24     0.02       n/a       n/a      1,369,965   rtl.rst
+cts-10     draft    clock tree    8, 90,147 logic    -0.99     -3.9      -0.14      n/a       n/a      1,357,690   cts.rst
+cts-11     draft    clock tree    8, 90,147 logic    n/a       n/a       n/a        n/a       stopped  1,357,690   cts.rst
+cts-12     draft    clock tree    8, 90,147 logic    -1.34     -12.3     0.01       n/a       n/a      1,357,690   cts.rst
+cts-12g    draft    global route  8, 90,147 logic    -1.20     -8.9      -0.09      0         n/a      1,357,690   route.rst
+gp-1       draft    placement     8, 90,147 logic    n/a       n/a       n/a        n/a       n/a      1,357,690   route.rst
+grt-1      5487442  route         8, 90,147 logic    -1.41     -10.7     -0.02      0         0        1,357,690   route.rst
+cts-13     54a0075  clock tree    8, 90,147 logic    -1.35     -13.9     -0.01      n/a       n/a      1,357,690   cts.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
