@@ -8,8 +8,10 @@ ROUTE_CORES ?= 12
 export ROUTE_CORES
 
 # The ECO rounds, each on the last one's database, and the flow's last
-# database, which holds the best of them
-ECO_ROUNDS = 7_eco 8_eco
+# database, which holds the best of them. One round for now: a second round
+# that keeps every wire stopped with DRT-0206 on core_clk trunk nets that the
+# first round's router had rerouted (eco-21), and left no database.
+ECO_ROUNDS = 7_eco
 ECO_LAST   = eco_best
 
 KLAYOUT  = klayout -zz -r flow/gds.py
