@@ -91,3 +91,86 @@ C3   The design is 90,524 logic cells, 2.8 times     LANES stays at 8; the core 
      the planned 32,000, since the queue, table and  1,814 um at 52%; the insertion budget is held     rules check
      per-candidate state hold about 6,500 flops      by a stronger root and trunk
 ===  ==============================================  ================================================  ===============================================
+
+4 Reading of the changes after the freeze
+=========================================
+
+The RTL changes made for timing after the freeze (commits 97cffa3, 9760d96,
+4de7efb, 64f2f72 and 674aa30, specification section 14) were read against
+the specification and the requirements. The reading covered the
+specification's sections 3.10, 4.3 to 4.9, 5, 7, 9, 11 and 14, the interface
+document's sections 1.2 and 3, the record of runs rtl-3 to rtl-6 and the RTL
+difference from the frozen commit 90a41df. It looked for a cycle, latency,
+throughput figure, reset behaviour, port behaviour or bound that these
+documents name and that a change moves. No port changes. Every new flop
+resets to the value of the register that it copies or to an idle value (no
+write, no pulse), so the resets of section 7 act as listed. The only cycle
+that moves is the one in which a demodulator write reaches its fragment store
+macro, which the specification did not name before and now gives in section
+4.9. Its text matches the RTL. The changes are listed in the following table
+with what was checked, the finding and the runs that cover them. Run
+so-rtl-6 (commit 674aa30) passed the bench with 17 of 17 items, and an
+assertion in a unit fails the run it fires in (testbench notes, section 5).
+
+===  ================================  ========================================================  =======  ============================================
+ID   Change                            What was checked                                          Finding  Covered by
+===  ================================  ========================================================  =======  ============================================
+T1   The decoder registers the write   The write reaches its macro one cycle after the           none     Runs offsets, collisions, back_to_back and
+     enable and byte enables of each   demodulator issues it, with the address and data of the            rewrite in so-rtl-6, every packet compared
+     fragment store write (4de7efb)    issue cycle, because bits, write_word, cand and frag               with the model. The sky130 bench and packet
+                                       hold for three more cycles. The kill term and the stale            comparison (tests-8, tests-9) ran before the
+                                       check still act in the issue cycle. A decoder read of              change.
+                                       that macro waits in the cycle of the registered write,
+                                       as the interface document states (section 3). The
+                                       request that hands a packet to the decoder comes at
+                                       least four cycles after its part's last write, and the
+                                       first read of the packet at least seven cycles after the
+                                       request. The ownership rules of section 4.8 keep every
+                                       other write off the candidate that the decoder reads.
+                                       Writes to one macro still come at least four cycles
+                                       apart, so a word's reads meet at most one write, as
+                                       before.
+T2   The decoder's clock gate opens    The 32 sequence compares change only when a request is    none     Runs collisions (order case) and rewrite in
+     on done_seq_new and the entered   entered, which request_entered covers in the next cycle,           so-rtl-6. The own check clock-gates
+     request (4de7efb), and on         or when done_seq and done_seq_valid move, which                    (tests-3) and the idle power ratio were not
+     cand_command instead of           done_seq_new covers in the same cycle. ready_seen                  run on the changed RTL, so the idle clocking
+     cand_write (674aa30)              therefore takes each change in the cycle it did before,            rests on this reading.
+                                       and a decode starts in the same cycle. cand_command is
+                                       high in every cand_write cycle, because a command is
+                                       taken only while cmd_toggle differs from seen. The extra
+                                       clocks while a command waits reload only pulses and
+                                       unchanged copies. With no claim and no command none of
+                                       the new terms rises, so the gate stays shut in idle
+                                       (section 11).
+T3   Claim queue reads: scan index     scan_index and scan_one_hot load from scan_pointer_next   none     Assertions a_scan_one_hot, a_scan_copy and
+     copies in the demodulator,        and reset with the pointer, so they equal the former               a_test_copy of the claim queue and run
+     binary push index, each entry's   scan_index in every cycle, and the pointer takes the               rewrite, on the bench runs of so-rtl-6.
+     write compare in test_stale,      same steps in every state. push_select is non-zero
+     candidate write after the scan    exactly when push_load is high, and then at push_index.
+     selection (97cffa3, 64f2f72)      The stale terms of scan_entry and of test_stale are the
+                                       same functions of the entry's stale bit and the
+                                       candidate write compare wherever the copy is valid. No
+                                       cycle moves.
+T4   The saved boundary byte is        The store takes cand, frag and bits, which still hold in  none     Run offsets (offsets 100 to 103 and 130) in
+     stored one cycle after part 0's   that cycle, and its enable is decided in the write cycle           so-rtl-6.
+     last write (97cffa3)              with the same kill term as before. The byte is read only
+                                       in CONFIG of a later part of that candidate, which
+                                       cannot come before the store.
+T5   The combiner's erase decision     Every branch of erase already carries the written term    none     Assertion best_in_time of the combiner and
+     drops the candidate write         of the candidate that it erases (top_written_now or                run collisions, on the bench runs of
+     compare (4de7efb)                 this_written), so erase_pending is the same function.              so-rtl-6.
+                                       The add, compare and best update (cycle 3 of section
+                                       4.6, limit 5) are not touched.
+T6   One lane select flop for each     The four copies reset to bank 0 and load on lane_go as    none     Run workload in so-rtl-6. No run record
+     sample of the word (9760d96)      the single select did, so every sample comes from the              gives the test_cycles figure of the changed
+                                       same bank in the same cycle, and a test still takes                RTL.
+                                       2,048 cycles at 8 lanes (section 9).
+===  ================================  ========================================================  =======  ============================================
+
+The run records show no run of the following on the changed RTL: the sky130
+reference bench and packet comparison, the own check clock-gates, the idle
+power ratio, equivalence and gate-level simulation. Commit e1f3c7c, the
+functional fix after the freeze, was read in the difference and matches
+sections 4.8 and 4.9, but is not listed above. Of the testbench only its run
+list and the workload's throughput check were read, and the flow scripts were
+not read.

@@ -700,6 +700,8 @@ core from the changed RTL's area, 1.44 um narrower than the frozen outline
 
 The timing changes of commits 97cffa3 to 674aa30 add 1,819 logic cells
 (91,966 in all, run rtl-6), which start at 52.26% utilization in the frozen
-core. None of these changes moves a cycle that this specification names:
-the combiner still updates the best in cycle 3 after the last lane result,
-and a test still takes 2,048 cycles.
+core. None of these changes moves a cycle that this specification named
+before them: the combiner still updates the best in cycle 3 after the last
+lane result, and a test still takes 2,048 cycles. The fragment store write
+now reaches its macro one cycle after the demodulator issues it, which
+section 4.9 gives.
