@@ -104,4 +104,7 @@ cts-12g    draft    global route  8, 90,147 logic    -1.20     -8.9      -0.09  
 gp-1       draft    placement     8, 90,147 logic    n/a       n/a       n/a        n/a       n/a      1,357,690   route.rst
 grt-1      5487442  route         8, 90,147 logic    -1.41     -10.7     -0.02      0         0        1,357,690   route.rst
 cts-13     54a0075  clock tree    8, 90,147 logic    -1.35     -13.9     -0.01      n/a       n/a      1,357,690   cts.rst
+eco-19     draft    ECO round 4   8, 90,147 logic    n/a       n/a       n/a        0         stopped  1,357,690   route.rst
+eco-20     ec6d67b  ECO round 4   8, 90,147 logic    -0.34     -3.7      -0.03      0         0        1,357,690   route.rst
+eco-21     dc9751f  ECO round 5   8, 90,147 logic    n/a       n/a       n/a        0         stopped  1,357,690   route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
