@@ -313,13 +313,17 @@ proc eco_detailed_route {route_options} {
 }
 
 # Only the changed nets lose their wires, and the incremental global route
-# gives them new guides. Antenna diodes are repaired on the global route, as
-# the route stage does, and then after the detailed route until
-# check_antennas finds no net, for up to five rounds, since
+# gives them new guides. Antenna diodes are repaired after the detailed route
+# only, until check_antennas finds no net, for up to five rounds, since
 # repair_antennas's return value does not tell whether a violation is left
-# (eco-13).
+# (eco-13). Before the detailed route, on a database that holds wires,
+# repair_antennas turns the global route of every net without a wire into a
+# wire and leaves it there. The router then read those wires as routed,
+# stopped with DRT-1231 on pins that they cross and counted 16,522
+# violations in its first iteration (eco-19). Taking those wires up again
+# after the repair left non-orthogonal Metal2 wires at the SRAM pin rows, on
+# which the router stopped with DRT-1010 (clean-4).
 proc eco_route_changed {nets report_dir prefix} {
-  set block [ord::get_db_block]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -331,44 +335,13 @@ proc eco_route_changed {nets report_dir prefix} {
   global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt \
     -allow_congestion -verbose
 
-  # On a database that holds wires, repair_antennas turns the global route of
-  # every net without a wire into a wire and leaves it there. The router read
-  # those as routed, stopped with DRT-1231 on pins that they cross and
-  # counted 16,522 violations in its first iteration (eco-19). They are taken
-  # up again after the repair, and so are the wires on any cell that the
-  # diodes' legalization moved.
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-      lappend unrouted $net
-    }
-  }
-  set placed [eco_placement]
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  foreach net $unrouted {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $placed [$inst getName]]} continue
-    if {[$inst getLocation] eq [lindex [dict get $placed [$inst getName]] 0]} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "ECO antenna repair on the global route: $moved cells moved by the diodes"
-
   # New cells and diodes get their supply pins before the router reads them.
   global_connect
+  save_stage ${prefix}_groute.odb
 
   set_thread_count [expr {[info exists ::env(ROUTE_CORES)] ? $::env(ROUTE_CORES) : 8}]
-  set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 -droute_end_iter 30]
+  set route_options [list -output_drc $report_dir/${prefix}_drc.rpt -drc_report_iter_step 1 \
+    -verbose 1 -droute_end_iter 30]
   set taken_up [eco_detailed_route $route_options]
   for {set round 0} {$round < 5} {incr round} {
     set nets_over [check_antennas]
