@@ -286,6 +286,25 @@ proc eco_detailed_route {route_options} {
     if {![catch {tee -variable route_log [list detailed_route {*}$route_options]} message]} {
       return $taken_up
     }
+    # Kept wires with a diagonal segment at an SRAM pin stop the router with
+    # DRT-1010 (clean-4). Those nets lose their wires and are routed again,
+    # as the nets on pins without an access point are.
+    if {$message eq "DRT-1010" && $try < $::route_tries} {
+      set nets {}
+      foreach {- name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $route_log] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend nets $name
+      }
+      puts "ECO route try $try: DRT-1010, wires taken up on [llength $nets] nets"
+      if {[llength $nets] == 0} {
+        error "detailed route stopped on try $try: DRT-1010 on nets without kept wires"
+      }
+      lappend taken_up {*}$nets
+      continue
+    }
+
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$message ne "DRT-1231" || [llength $pins] == 0 || $try >= $::route_tries} {
       error "detailed route stopped on try $try: $message"
