@@ -1516,32 +1516,70 @@ module bdet_tb;
   // Core reset in mid-traffic
   // --------------------------------------------------------------------------
 
-  // Each reset cuts the first packet of the pass before it, and the pass
-  // after the last reset runs whole.
+  localparam int     CUT_POINTS    = 3;
+  localparam int     FRAME_PHASES  = 4;
+  localparam int     PASS_CYCLES   = 256;
+  localparam longint PASS_WAIT     = 400000;
+  localparam longint PASS_POLL     = 64;
+
+  // Wait for a pass that has run 16 to 159 of its 256 cycles, then drop
+  // core_rst_n in the given phase of the four-cycle slot frame. The frame
+  // restarts at a fixed distance from each release, so the cycles counted
+  // from the release give the phase, and the four points reach the reset
+  // with a lane read at each of its stages.
+  task automatic reset_in_pass(input int phase, input longint release_cycle, output bit seen,
+                               output logic [31:0] busy);
+    longint start;
+    start = core_cycles;
+    seen  = 1'b0;
+    while (!seen && core_cycles - start < PASS_WAIT) begin
+      repeat (PASS_POLL) @(posedge core_clk);
+      reg_read(REG_LANE_BUSY_CYCLES, busy);
+      seen = busy % PASS_CYCLES >= 16 && busy % PASS_CYCLES < 160;
+    end
+    if (!seen)
+      return;
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      if ((core_cycles - release_cycle) % FRAME_PHASES == phase)
+        break;
+    end
+    core_rst_n = 1'b0;
+  endtask
+
+  // Each reset cuts the first packet of the pass before it, or falls in a
+  // lane pass of that fragment test, and the pass after the last reset runs
+  // whole.
   task automatic run_reset_core();
     logic [31:0] data;
+    logic [31:0] busy;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     int          cut_word;
+    int          phase;
     int          read_edges;
     int          first_sample;
+    longint      release_cycle;
     bit          seen;
     bit          aw_done;
     bit          w_done;
     load_case("light");
     open_pass();
-    first_sample = 0;
+    first_sample  = 0;
+    release_cycle = 0;
 
-    for (int point = 0; point < 3; point++) begin
+    for (int point = 0; point < CUT_POINTS + FRAME_PHASES; point++) begin
       cut_word = (point == 0) ? 0 : (point == 1) ? 10 : 24;
+      phase    = point - CUT_POINTS;
 
-      // traffic until the chosen word
+      // traffic until the chosen word or pass
       check_start();
       samples_abort = 1'b0;
       seen          = 1'b0;
       fork
         send_samples(first_sample, sample_count, RATE_FULL);
-        begin
+        if (point < CUT_POINTS) begin
           forever begin
             @(posedge core_clk);
             #(DRIVE_NS);
@@ -1558,11 +1596,20 @@ module bdet_tb;
             core_rst_n    = 1'b0;
             samples_abort = 1'b1;
           end
+        end else begin
+          reset_in_pass(phase, release_cycle, seen, busy);
+          samples_abort = 1'b1;
         end
       join
-      if (!seen)
+      if (!seen && point < CUT_POINTS)
         fail($sformatf("reset_core: no packet reached word %0d", cut_word));
-      $display("NOTE    core reset at packet word %0d, core cycle %0d", cut_word, core_cycles);
+      if (!seen)
+        fail($sformatf("reset_core: no lane pass within %0d core cycles of a release", PASS_WAIT));
+      if (point < CUT_POINTS)
+        $display("NOTE    core reset at packet word %0d, core cycle %0d", cut_word, core_cycles);
+      else
+        $display("NOTE    core reset in a lane pass, %0d cycles past a multiple of 4 from the release, LANE_BUSY_CYCLES %0d a poll before, core cycle %0d",
+                 phase, busy, core_cycles);
 
       // in reset: sample port closed, an AXI write held off
       repeat (6) @(posedge core_clk);
@@ -1586,7 +1633,8 @@ module bdet_tb;
       // release on an AXI edge with a read and a sample offered at once
       @(posedge axi_clk);
       #(DRIVE_NS);
-      core_rst_n = 1'b1;
+      core_rst_n    = 1'b1;
+      release_cycle = core_cycles;
       open_pass_state();
       samples_abort = 1'b0;
       fork
@@ -1624,8 +1672,15 @@ module bdet_tb;
       if (sample_edges > SAMPLE_AFTER_CORE_RESET)
         error($sformatf("sample offered at release taken at sample edge %0d, limit %0d", sample_edges, SAMPLE_AFTER_CORE_RESET));
       expect_register(REG_CAND_RATE, 32'h0000_1234, "CAND_RATE written across the reset");
+
+      // counters cleared, and no pass since the release
+      for (int k = 0; k < COUNTERS; k++)
+        expect_register(counter_address(k), 32'h0, counter_name(k));
+      expect_register(REG_LANE_BUSY_CYCLES, 32'h0, "LANE_BUSY_CYCLES after the release");
+      expect_register(REG_SLOT_TIME, 32'h0, "SLOT_TIME after the release");
+      expect_register(REG_SLOT_ERRORS, 32'h0, "SLOT_ERRORS after the release");
       check_done($sformatf("reset_core %0d release", point),
-                 $sformatf("read taken at AXI edge %0d, sample at sample edge %0d", read_edges, sample_edges));
+                 $sformatf("read taken at AXI edge %0d, sample at sample edge %0d, counters 0", read_edges, sample_edges));
     end
 
     // the whole fresh pass after the last reset
