@@ -7,12 +7,14 @@
 ROUTE_CORES ?= 12
 export ROUTE_CORES
 
-# The ECO rounds, each on the last one's database, and the flow's last
-# database, which holds the best of them. One round for now: a second round
-# that keeps every wire stopped with DRT-0206 on core_clk trunk nets that the
-# first round's router had rerouted (eco-21), and left no database.
+# The ECO rounds, each on the last one's database, and the best of them
+# (eco_best). One round: a second round that keeps every wire stopped with
+# DRT-0206 on core_clk trunk nets that the first round's router had rerouted
+# (eco-21). On clean-4's routed database the round itself stops with DRT-1010
+# on kept wires at SRAM pin rows, which the router writes again on every try,
+# so the flow's last database is 6_final and make eco runs the round alone.
 ECO_ROUNDS = 7_eco
-ECO_LAST   = eco_best
+ECO_LAST   = 6_final
 
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
@@ -23,7 +25,7 @@ cts:   $(BUILD)/4_cts.odb
 grt:   $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-eco:   $(BUILD)/$(ECO_LAST).odb $(BUILD)/$(ECO_LAST).gds
+eco:   $(BUILD)/eco_best.odb $(BUILD)/eco_best.gds
 
 # ============================================================================
 # Clock tree and routing

@@ -7,10 +7,10 @@ include = "signoff/bdet.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The ECO stage keeps its best round as eco_best, the flow's last database.
-# -D final=6_final judges the routed database before the ECO rounds.
+# The routed database is the flow's last, since the ECO round stops on it
+# (flow/back.mk). -D final=eco_best judges the round's database.
 [vars]
-final = "eco_best"
+final = "6_final"
 
 # The kit's main rules run on every sign-off run. Its extra rules ran as six
 # flat single-thread groups on the route-11b layout and five of them had not
