@@ -27,15 +27,22 @@ so-14      768019b  the sign-off run on clean-2's 9_eco database, SIGNOFF FAIL
 integ-1    a74a890  scripts/integration_figures.sh on clean-2's 9_eco.odb and
                     9_eco_after_{slow,typ,fast}.spef, one corner a session, one
                     thread, 289 s
+clean-4    d572dcc  ``make signoff`` from a clean checkout, final database 6_final
+                    (the routed database, since the ECO round stopped), its
+                    extraction at three corners, the views and the sign-off
+                    run so-15 (runs/route.rst, section 46)
+integ-2    d572dcc  scripts/integration_figures.sh on clean-4's 6_final.odb and
+                    the slow, typical and fast extraction that its ECO round
+                    wrote, one corner a session, one thread
 =========  =======  ==============================================================
 
-so-14 leaves the following misses open, and each can move the figures of
-this document: setup slack of -0.714 ns at the slow corner, hold slack of -0.029
-ns at the fast corner, 57 slew and 9 capacitance misses at the slow corner,
-and the sample_clk port skew of section 4.4. The own checks of clean-2 also
-read a core_clk insertion delay over the specification's 2.7 ns limit
-(section 4.3) and two nets over the antenna ratio in the stricter reading
-of section 9. The
+Sections 4.3 and 4.4 come from clean-4 (integ-2); the other sections
+still give clean-2's figures where they name it. so-15 leaves the following
+misses open on clean-4's routed database, and each can move the figures of
+this document: setup slack of -0.961 ns at the slow corner, hold slack of
+-0.174 ns at the fast corner, slew, capacitance and fanout misses at the
+slow and typical corners, 14 nets over the antenna ratio, and a clock slew
+of 160.7 ps on two register clock pins at the typical corner. The
 figures of integ-1 are made again by running the script on a later
 database, which writes build/integration/figures.txt::
 
@@ -245,7 +252,7 @@ have its delay balanced against the core_clk path to the block.
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-1, late rising arrival, func
+is listed in the following table (run integ-2, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -253,51 +260,51 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    12877   1.993     2.361  2.865   2.249
-axi_clk     slow    137     1.979     2.082  2.138   1.983
-sample_clk  slow    358     1.287     2.178  2.313   2.075
-core_clk    typ     12877   1.291     1.549  1.852   1.475
-axi_clk     typ     137     1.233     1.311  1.353   1.249
-sample_clk  typ     358     0.772     1.396  1.496   1.330
-core_clk    fast    12877   0.892     1.078  1.275   1.027
-axi_clk     fast    137     0.828     0.882  0.916   0.840
-sample_clk  fast    358     0.491     0.945  1.023   0.900
+core_clk    slow    12980   1.921     2.349  2.612   2.237
+axi_clk     slow    137     2.339     2.425  2.492   2.309
+sample_clk  slow    358     1.669     1.818  1.879   1.732
+core_clk    typ     12980   1.232     1.599  1.813   1.523
+axi_clk     typ     137     1.463     1.528  1.573   1.455
+sample_clk  typ     358     1.047     1.143  1.188   1.089
+core_clk    fast    12980   0.856     1.148  1.349   1.094
+axi_clk     fast    137     0.979     1.030  1.062   0.981
+sample_clk  fast    358     0.689     0.762  0.797   0.725
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. core_clk's latest
-sink (u_erasure_dec.u_frag1.u_macro/A_CLK) is over the specification's
-2.7 ns limit at the slow corner. clean-2's own check clock-insertion read 2.890 ns on
-sign-off's own extraction, and integ-1 reads 2.865 ns on the flow's.
+ports are clocked together with the block's mean register. On clean-4's
+routed database (integ-2) core_clk's latest sink reads 2.612 ns at the
+slow corner, within the specification's 2.7 ns limit; clean-2's ECO
+database had read 2.865 ns (integ-1).
 
 4.4 Port skew
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-1, midway between
+an output are listed in the following table (run integ-2, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    84         1.999     2.383   2.249      0.249
-axi_clk     slow    135        1.885     2.036   1.983      0.098
-sample_clk  slow    348        1.226     2.203   2.075      0.848
-core_clk    typ     84         1.293     1.581   1.475      0.182
-axi_clk     typ     135        1.174     1.289   1.249      0.074
-sample_clk  typ     348        0.736     1.425   1.330      0.593
-core_clk    fast    84         0.893     1.107   1.027      0.133
-axi_clk     fast    135        0.789     0.872   0.840      0.051
-sample_clk  fast    348        0.469     0.975   0.900      0.431
+core_clk    slow    84         1.898     2.461   2.237      0.338
+axi_clk     slow    135        2.228     2.373   2.309      0.081
+sample_clk  slow    348        1.590     1.790   1.732      0.142
+core_clk    typ     84         1.227     1.678   1.523      0.296
+axi_clk     typ     135        1.393     1.498   1.455      0.062
+sample_clk  typ     348        0.997     1.131   1.089      0.092
+core_clk    fast    84         0.857     1.206   1.094      0.236
+axi_clk     fast    135        0.932     1.011   0.981      0.048
+sample_clk  fast    348        0.657     0.759   0.725      0.068
 ==========  ======  =========  ========  ======  =========  =====
 
-The sample_clk skew at the slow corner is over the 0.75 ns bound of
-sign-off's clocks check, which so-14 failed on the same figure (0.848 ns).
-The register farthest from the reference is u_sample_fifo.write_bin[4] for
-sample_clk, u_lane_array.u_lane[2].u_lane.s1_first for core_clk and
-u_axi_regs.read_core for axi_clk, each clocked early.
+Every skew is within the 0.75 ns bound of sign-off's clocks check on
+clean-4's routed database (integ-2); clean-2's ECO database had read 0.848
+ns for sample_clk (integ-1, so-14). The register farthest from the
+reference is u_pkt_out.pkt_valid for core_clk, u_axi_regs.s_axi_bvalid for
+axi_clk and u_sample_fifo.storage[241] for sample_clk at the slow corner.
 
 5 Resets
 ========
