@@ -107,9 +107,9 @@ cts-13     54a0075  clock tree    8, 90,147 logic    -1.35     -13.9     -0.01  
 eco-19     draft    ECO round 4   8, 90,147 logic    n/a       n/a       n/a        0         stopped  1,357,690   route.rst
 eco-20     ec6d67b  ECO round 4   8, 90,147 logic    -0.34     -3.7      -0.03      0         0        1,357,690   route.rst
 eco-21     dc9751f  ECO round 5   8, 90,147 logic    n/a       n/a       n/a        0         stopped  1,357,690   route.rst
-clean-4    10abf13  make signoff  8, 91,966 logic    -0.96     -7.6      -0.17      0         0        1,369,965   route.rst
-eco-22     8a0c9cc  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  1,369,965   route.rst
-so-15p     10abf13  sign-off      3, 91,966 logic    -0.96     -7.6      -0.17      0         0        1,369,965   route.rst
-so-15      d572dcc  sign-off      8, 91,966 logic    -0.96     -7.6      -0.17      0         0        1,369,965   route.rst
-integ-2    d572dcc  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      1,369,965   route.rst
+clean-4    10abf13  make signoff  8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
+eco-22     8a0c9cc  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+so-15p     10abf13  sign-off      3, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
+so-15      d572dcc  sign-off      8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
+integ-2    d572dcc  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
