@@ -272,6 +272,53 @@ proc eco_route_start {} {
   global_route -start_incremental
 }
 
+# Nets whose kept wire turns into a point with a wire extension. The
+# router's reader of odb wires (OpenROAD 26Q2) looks ahead for a turn only
+# when the next point is a plain point, so a turn whose next point carries an
+# extension joins the segment before the turn to the point after it: a
+# diagonal segment that stops the route with DRT-1010 on wires that are all
+# orthogonal (clean-4, eco-22). The router writes such wires itself, so a
+# database that it routed holds them wherever an extended point follows a
+# turn. Walks every wire with odb's decoder; a via or a new path starts the
+# look-back again. Returns the nets.
+proc eco_turn_extension_nets {} {
+  set decoder [odb::new_dbWireDecoder]
+  set end_op $::odb::dbWireDecoder_END_DECODE
+  set point_op $::odb::dbWireDecoder_POINT
+  set extension_op $::odb::dbWireDecoder_POINT_EXT
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set points {}
+    while {[set op [$decoder next]] != $end_op} {
+      if {$op == $point_op} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+      } elseif {$op == $extension_op} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        if {[llength $points] >= 2} {
+          lassign [lindex $points end-1] x0 y0
+          lassign [lindex $points end] x1 y1
+          lassign $point x2 y2
+          if {($x0 == $x1) != ($x1 == $x2) || ($y0 == $y1) != ($y1 == $y2)} {
+            lappend nets $net
+            break
+          }
+        }
+        lappend points $point
+      } elseif {$op <= 3} {
+        set points {}
+      } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+        set points [lrange $points end end]
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $nets
+}
+
 # Detailed route that keeps every existing wire. On a database with kept
 # wires the router can stop with DRT-1231 on a pin that holds a kept wire
 # but has no access point inside the router's current window (eco-15b,
@@ -283,6 +330,12 @@ proc eco_detailed_route {route_options} {
   set block [ord::get_db_block]
   set taken_up {}
   for {set try 1} {1} {incr try} {
+    set nets [eco_turn_extension_nets]
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route try $try: wires taken up on [llength $nets] nets with a turn into an extended point"
+    lappend taken_up {*}[lmap net $nets {$net getName}]
     if {![catch {tee -variable route_log [list detailed_route {*}$route_options]} message]} {
       return $taken_up
     }
