@@ -87,7 +87,7 @@ endef
 
 # stage name, input stage, further inputs
 define eco_round
-$(STAMPS)/$(1).hash: flow/eco.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb $(3)
+$(STAMPS)/$(1).hash: flow/eco.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb $(3)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)

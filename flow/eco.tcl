@@ -25,9 +25,17 @@ puts $report [format "%-14s %-6s %10s %10s %10s" stage corner "setup WNS" "setup
 # Starting slack
 # ============================================================================
 
+# The extraction runs in a session of its own (flow/eco_extract.tcl), since
+# extract_parasitics orders the wires again, which the router then misreads.
 if {$first_round} {
   set extraction $build_dir/${stage}_before
-  eco_extract_corners $extraction
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec env EXTRACT_DB=$input_stage.odb EXTRACT_PREFIX=$extraction \
+    openroad -no_init -exit -threads $threads flow/eco_extract.tcl \
+    > $build_dir/logs/${stage}_extract.log 2>@1
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner ${extraction}_$corner.spef
+  }
 } else {
   set extraction $build_dir/${input_stage}_after
   foreach corner {slow typ fast} {
@@ -126,7 +134,8 @@ if {$violations > 0} {
 
 eco_write_outputs $stage
 
-# The extraction after the outputs are written leaves them untouched.
+# The extraction after the outputs are written leaves them untouched, though
+# it orders this session's wires again.
 eco_extract_corners $build_dir/${stage}_after
 report_slack $report after {slow typ fast}
 

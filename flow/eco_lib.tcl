@@ -277,10 +277,12 @@ proc eco_route_start {} {
 # when the next point is a plain point, so a turn whose next point carries an
 # extension joins the segment before the turn to the point after it: a
 # diagonal segment that stops the route with DRT-1010 on wires that are all
-# orthogonal (clean-4, eco-22). The router writes such wires itself, so a
-# database that it routed holds them wherever an extended point follows a
-# turn. Walks every wire with odb's decoder; a via or a new path starts the
-# look-back again. Returns the nets.
+# orthogonal (clean-4, eco-22). The router's own wires hold none (0 nets on
+# clean-5's 5_route and 6_final); extract_parasitics writes them (1,236 nets
+# on 6_final), which is why the round extracts in a session of its own. The
+# check stays ahead of every detailed route as a guard: such nets lose their
+# wires and are routed again. Walks every wire with odb's decoder; a via or a
+# new path starts the look-back again. Returns the nets.
 proc eco_turn_extension_nets {} {
   set decoder [odb::new_dbWireDecoder]
   set end_op $::odb::dbWireDecoder_END_DECODE
