@@ -111,11 +111,11 @@ $(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
 # A round can end worse than the one before it, so the flow's last database
 # is a copy of the round with the best slack after its route, with its
 # netlist, SDC and extraction (reports/eco_best.rpt gives the scores).
-$(STAMPS)/eco_best.hash: flow/eco_best.tcl $(foreach round,$(ECO_ROUNDS),$(BUILD)/$(round).odb)
+$(STAMPS)/eco_best.hash: flow/eco_best.tcl $(BUILD)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(BUILD)/$(round).odb)
 
 $(BUILD)/eco_best.odb: $(STAMPS)/eco_best.hash
 	@mkdir -p $(LOGS) $(REPORTS)
-	tclsh flow/eco_best.tcl $(BUILD) eco_best $(ECO_ROUNDS) > $(LOGS)/eco_best.log 2>&1 \
+	tclsh flow/eco_best.tcl $(BUILD) eco_best 6_final $(ECO_ROUNDS) > $(LOGS)/eco_best.log 2>&1 \
 	  || (tail -30 $(LOGS)/eco_best.log; exit 1)
 
 $(BUILD)/eco_best.def $(BUILD)/eco_best.v $(BUILD)/eco_best.sdc: $(BUILD)/eco_best.odb

@@ -101,6 +101,8 @@ set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
 report_slack $report repaired {slow typ fast}
 
+set diodes_dropped [eco_drop_diodes $placed $connections]
+
 # Only new and resized cells may move.
 set held [eco_lock_unchanged $placed]
 join_output_fences
@@ -123,6 +125,7 @@ puts $report ""
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
+puts $report [format "%-28s %8d" "antenna diodes removed" $diodes_dropped]
 puts $report [format "%-28s %8d" "nets changed" [llength $changed]]
 puts $report [format "%-28s %8d" "kept wires taken up" $taken_up]
 puts $report [format "%-28s %8d" "nets routed again" [expr {[llength $changed] + $taken_up}]]

@@ -3,12 +3,17 @@
 # Keep the best ECO round under one name
 # ============================================================================
 
-# tclsh flow/eco_best.tcl BUILD NAME ROUND...
-lassign $argv build name
-set rounds [lrange $argv 2 end]
-if {$name eq "" || [llength $rounds] == 0} {
-  error "usage: tclsh flow/eco_best.tcl BUILD NAME ROUND..."
+# tclsh flow/eco_best.tcl BUILD NAME INPUT ROUND...
+# INPUT is the first round's input database (6_final), which stands as a
+# candidate too: a round that ends worse than its input is not kept (eco-24
+# ended at -1.506 ns from -0.961 ns). Its scores are the first round's
+# 'before' lines, and its extraction the first round's before_CORNER.spef.
+lassign $argv build name input
+set rounds [lrange $argv 3 end]
+if {$name eq "" || $input eq "" || [llength $rounds] == 0} {
+  error "usage: tclsh flow/eco_best.tcl BUILD NAME INPUT ROUND..."
 }
+set first [lindex $rounds 0]
 
 # ============================================================================
 # Scores
@@ -20,16 +25,17 @@ if {$name eq "" || [llength $rounds] == 0} {
 # tie.
 set best ""
 set lines {}
-foreach round $rounds {
-  set path $build/reports/$round.rpt
+foreach round [linsert $rounds 0 $input] {
+  set stage [expr {$round eq $input ? "before" : "after"}]
+  set path $build/reports/[expr {$round eq $input ? $first : $round}].rpt
   if {![file exists $path]} {
     error "no report $path"
   }
   set text [read [set channel [open $path]]]
   close $channel
   foreach corner {slow typ fast} {
-    if {![regexp -line "^after +$corner +(\\S+) +(\\S+) +(\\S+)\$" $text -> setup($corner) - hold($corner)]} {
-      error "no line 'after $corner' in $path"
+    if {![regexp -line "^$stage +$corner +(\\S+) +(\\S+) +(\\S+)\$" $text -> setup($corner) - hold($corner)]} {
+      error "no line '$stage $corner' in $path"
     }
   }
   set score [expr {min($setup(slow), $hold(slow), $hold(typ), $hold(fast))}]
@@ -47,13 +53,19 @@ foreach round $rounds {
 
 # The database goes last, since make judges the stage by it.
 set suffixes {.def .v .sdc _after_slow.spef _after_typ.spef _after_fast.spef .odb}
+set sources {}
 foreach suffix $suffixes {
-  if {![file exists $build/$best$suffix]} {
-    error "no file $build/$best$suffix"
+  set source $build/$best$suffix
+  if {$best eq $input && [regexp {^_after_(.*)$} $suffix -> corner]} {
+    set source $build/${first}_before_$corner
   }
+  if {![file exists $source]} {
+    error "no file $source"
+  }
+  lappend sources $source
 }
-foreach suffix $suffixes {
-  file copy -force $build/$best$suffix $build/$name$suffix.tmp
+foreach suffix $suffixes source $sources {
+  file copy -force $source $build/$name$suffix.tmp
   file rename -force $build/$name$suffix.tmp $build/$name$suffix
 }
 

@@ -119,7 +119,9 @@ proc eco_changes {placed} {
 # database two lane-sequencer registers 320 um from such a branch buffer saw
 # 159 ps of clock slew at the typical corner against sign-off's 150 ps (run
 # so-12a). Every register clock pin over 150 um from its branch net's driver
-# gets a buffer of its own beside it, up to eight pins a buffer. The
+# gets a buffer of its own beside it, up to eight pins a buffer. Clock
+# gates are left out: a stub ahead of a unit's gate delayed its whole gated
+# tree by up to 0.29 ns and moved clock arrivals by 0.598 ns (eco-24). The
 # database's names carry the escapes that the timer's patterns need, and each
 # pin is looked up alone, since a list of such names matched nothing.
 proc eco_clock_stubs {stub_um} {
@@ -139,7 +141,9 @@ proc eco_clock_stubs {stub_um} {
     if {$driver eq "" || !$branch} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential]
+          || [string match *lgcp* [$master getName]]} continue
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $stub_um]} {
         lappend far [list $x $iterm]
@@ -167,6 +171,35 @@ proc eco_clock_stubs {stub_um} {
     }
   }
   return $clock_stubs
+}
+
+# ============================================================================
+# Antenna diodes on changed nets
+# ============================================================================
+
+# The routed database's antenna diodes stay on the net that they were put
+# on. Where the repair buffered such a net, a diode at a far load stayed on
+# the driver's side, whose new route then ran out to the diode and back:
+# fanout17758 (sg13g2_buf_1) drove 0.343 pF and fanout18374 0.546 pF with a
+# 3.4 ns slew, and setup fell to -1.506 ns (eco-24). Every net that the
+# round routes again loses its diodes here, and the antenna rounds after the
+# detailed route put back the ones that the new wires need. Returns the
+# diodes removed.
+proc eco_drop_diodes {placed connections} {
+  set diodes {}
+  foreach net [eco_changed_nets $placed $connections] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"
+          && [dict exists $placed [$inst getName]]} {
+        dict set diodes [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $diodes] {
+    odb::dbInst_destroy $inst
+  }
+  return [dict size $diodes]
 }
 
 # ============================================================================
