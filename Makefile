@@ -124,14 +124,14 @@ ci: model-test ci-function place check-floorplan early
 # any of them failed.
 .PHONY: signoff handoff
 
-handoff: final views views-check
+handoff: eco views views-check
 
 # The sign-off run comes first, so that the own checks read its extraction.
 # It judges the flow's last database (ECO_LAST).
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: eco views
 	@status=0; \
 	signoff run signoff/bdet.toml -j 8 -D final=$(ECO_LAST) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

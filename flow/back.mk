@@ -8,13 +8,12 @@ ROUTE_CORES ?= 12
 export ROUTE_CORES
 
 # The ECO rounds, each on the last one's database, and the best of them
-# (eco_best). One round: a second round that keeps every wire stopped with
-# DRT-0206 on core_clk trunk nets that the first round's router had rerouted
-# (eco-21). On clean-4's routed database the round itself stops with DRT-1010
-# on kept wires at SRAM pin rows, which the router writes again on every try,
-# so the flow's last database is 6_final and make eco runs the round alone.
+# (eco_best), which is the flow's last database. One round: a second round
+# that keeps every wire stopped with DRT-0206 on core_clk trunk nets that the
+# first round's router had rerouted (eco-21). The round's DRT-1010 stops on
+# clean-4 came from extracting in the routing session (flow/eco_extract.tcl).
 ECO_ROUNDS = 7_eco
-ECO_LAST   = 6_final
+ECO_LAST   = eco_best
 
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
@@ -109,8 +108,9 @@ $(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco)))
 $(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
 
 # A round can end worse than the one before it, so the flow's last database
-# is a copy of the round with the best slack after its route, with its
-# netlist, SDC and extraction (reports/eco_best.rpt gives the scores).
+# is a copy of the round with the best slack after its route, or of the
+# routed database if none beats it, with its netlist, SDC and extraction
+# (reports/eco_best.rpt gives the scores).
 $(STAMPS)/eco_best.hash: flow/eco_best.tcl $(BUILD)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(BUILD)/$(round).odb)
 
 $(BUILD)/eco_best.odb: $(STAMPS)/eco_best.hash

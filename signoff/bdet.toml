@@ -7,10 +7,10 @@ include = "signoff/bdet.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The routed database is the flow's last, since the ECO round stops on it
-# (flow/back.mk). -D final=eco_best judges the round's database.
+# The ECO stage keeps its best round as eco_best, the flow's last database
+# (flow/back.mk). -D final=6_final judges the routed database before it.
 [vars]
-final = "6_final"
+final = "eco_best"
 
 # The kit's main rules run on every sign-off run. Its extra rules ran as six
 # flat single-thread groups on the route-11b layout and five of them had not
