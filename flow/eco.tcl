@@ -45,6 +45,7 @@ if {$first_round} {
 report_slack $report before {slow typ fast}
 set arrivals_before [eco_clock_arrivals]
 
+lassign [eco_drop_diodes] diodes_dropped diode_nets
 remove_fillers
 set placed [eco_placement]
 set connections [eco_net_connections]
@@ -101,8 +102,6 @@ set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
 report_slack $report repaired {slow typ fast}
 
-set diodes_dropped [eco_drop_diodes $placed $connections]
-
 # Only new and resized cells may move.
 set held [eco_lock_unchanged $placed]
 join_output_fences
@@ -116,7 +115,17 @@ lassign [eco_changes $placed] added resized moved
 # Route and outputs
 # ============================================================================
 
-set changed [eco_changed_nets $placed $connections]
+set changed [dict create]
+foreach net [eco_changed_nets $placed $connections] {
+  dict set changed [$net getName] $net
+}
+foreach name $diode_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
+}
+set changed [dict values $changed]
 set route_start [clock seconds]
 lassign [eco_route_changed $changed $report_dir $stage] taken_up violations
 set route_seconds [expr {[clock seconds] - $route_start}]

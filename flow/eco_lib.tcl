@@ -174,32 +174,39 @@ proc eco_clock_stubs {stub_um} {
 }
 
 # ============================================================================
-# Antenna diodes on changed nets
+# Antenna diodes
 # ============================================================================
 
 # The routed database's antenna diodes stay on the net that they were put
 # on. Where the repair buffered such a net, a diode at a far load stayed on
 # the driver's side, whose new route then ran out to the diode and back:
 # fanout17758 (sg13g2_buf_1) drove 0.343 pF and fanout18374 0.546 pF with a
-# 3.4 ns slew, and setup fell to -1.506 ns (eco-24). Every net that the
-# round routes again loses its diodes here, and the antenna rounds after the
-# detailed route put back the ones that the new wires need. Returns the
-# diodes removed.
-proc eco_drop_diodes {placed connections} {
+# 3.4 ns slew, and setup fell to -1.506 ns (eco-24). Every diode is
+# therefore removed before the round's first edit, its net is routed again,
+# and the antenna rounds after the detailed route put back the diodes that
+# the new wires need (6_final of clean-5: 845 diodes on 567 nets). Removing
+# only the changed nets' diodes after the repair made repair_antennas crash
+# in its diode placement (signal 11 in dbInst::getBBox, eco-25), most likely
+# on a removed diode that the placer, set up by remove_fillers, still held.
+# Returns the number of diodes and the names of their nets.
+proc eco_drop_diodes {} {
+  set nets {}
   set diodes {}
-  foreach net [eco_changed_nets $placed $connections] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"
-          && [dict exists $placed [$inst getName]]} {
-        dict set diodes [$inst getName] $inst
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    lappend diodes $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
       }
     }
   }
-  foreach inst [dict values $diodes] {
+  foreach inst $diodes {
     odb::dbInst_destroy $inst
   }
-  return [dict size $diodes]
+  puts "antenna diodes removed: [llength $diodes] on [dict size $nets] nets"
+  return [list [llength $diodes] [dict keys $nets]]
 }
 
 # ============================================================================
