@@ -109,6 +109,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+set detached [eco_detach_unloaded $placed]
 lassign [eco_changes $placed] added resized moved
 
 # ============================================================================
@@ -135,6 +136,7 @@ puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
 puts $report [format "%-28s %8d" "antenna diodes removed" $diodes_dropped]
+puts $report [format "%-28s %8d" "unloaded cells detached" [llength $detached]]
 puts $report [format "%-28s %8d" "nets changed" [llength $changed]]
 puts $report [format "%-28s %8d" "kept wires taken up" $taken_up]
 puts $report [format "%-28s %8d" "nets routed again" [expr {[llength $changed] + $taken_up}]]
