@@ -109,7 +109,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-set detached [eco_detach_unloaded $placed]
+set detached [eco_detach_unloaded]
 lassign [eco_changes $placed] added resized moved
 
 # ============================================================================

@@ -213,17 +213,17 @@ proc eco_drop_diodes {} {
 # Unloaded cells
 # ============================================================================
 
-# The repairs can leave a buffer that they added with no load. Its net then
-# holds the driver's pin alone, outside the guides of its old route, and the
-# router stops with DRT-0222 (fanout18036, fanout18035 and fanout17769 in
-# eco-26). The output pin of every such cell that the round added is
+# The repairs can take every load from a buffer: fanout18036, fanout18035
+# and fanout17769, buffers of the routed database, lost theirs to the
+# round's new buffers. Their nets then held the driver's pin alone, outside
+# the guides of the old route, and the router stopped with DRT-0222
+# (eco-26, eco-27). The output pin of every cell left without a load is
 # disconnected, so that its net has no pin to route; the cell stays in place,
 # since removing cells after remove_fillers made repair_antennas crash
 # (eco-25). Returns the cells.
-proc eco_detach_unloaded {placed} {
+proc eco_detach_unloaded {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $placed [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
