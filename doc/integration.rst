@@ -34,15 +34,23 @@ clean-4    d572dcc  ``make signoff`` from a clean checkout, final database 6_fin
 integ-2    d572dcc  scripts/integration_figures.sh on clean-4's 6_final.odb and
                     the slow, typical and fast extraction that its ECO round
                     wrote, one corner a session, one thread
+clean-5    2b77d52  ``make signoff`` from a clean checkout (a clone of 7bd9079
+                    built to 6_final, then brought to 2b77d52, the earlier stages
+                    kept by their content stamps), final database eco_best from
+                    ECO round eco-28, the views and the sign-off run so-16
+                    (runs/route.rst, section 47)
+integ-3    2b77d52  scripts/integration_figures.sh on clean-5's eco_best.odb and
+                    its slow, typical and fast extraction, one corner a session,
+                    one thread
 =========  =======  ==============================================================
 
-Sections 4.3 and 4.4 come from clean-4 (integ-2); the other sections
-still give clean-2's figures where they name it. so-15 leaves the following
-misses open on clean-4's routed database, and each can move the figures of
-this document: setup slack of -0.961 ns at the slow corner, hold slack of
--0.174 ns at the fast corner, slew, capacitance and fanout misses at the
-slow and typical corners, 14 nets over the antenna ratio, and a clock slew
-of 160.7 ps on two register clock pins at the typical corner. The
+Sections 4.3 and 4.4 come from clean-5 (integ-3); the other sections
+still give clean-2's figures where they name it. so-16 leaves the following
+misses open on clean-5's final database, and each can move the figures of
+this document: setup slack of -0.631 ns at the slow corner, hold slack of
+-0.132 ns at the fast corner, three core_clk trunk nets that the ECO
+round's router left open (so-16's parasitics check), four capacitance
+misses at the slow corner and one net over the antenna ratio. The
 figures of integ-1 are made again by running the script on a later
 database, which writes build/integration/figures.txt::
 
@@ -252,7 +260,7 @@ have its delay balanced against the core_clk path to the block.
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-2, late rising arrival, func
+is listed in the following table (run integ-3, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -260,51 +268,56 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    12980   1.921     2.349  2.612   2.237
-axi_clk     slow    137     2.339     2.425  2.492   2.309
-sample_clk  slow    358     1.669     1.818  1.879   1.732
-core_clk    typ     12980   1.232     1.599  1.813   1.523
-axi_clk     typ     137     1.463     1.528  1.573   1.455
-sample_clk  typ     358     1.047     1.143  1.188   1.089
-core_clk    fast    12980   0.856     1.148  1.349   1.094
-axi_clk     fast    137     0.979     1.030  1.062   0.981
-sample_clk  fast    358     0.689     0.762  0.797   0.725
+core_clk    slow    12980   1.776     2.176  2.503   2.072
+axi_clk     slow    137     2.339     2.423  2.488   2.308
+sample_clk  slow    358     1.655     1.804  1.863   1.719
+core_clk    typ     12980   1.113     1.465  1.739   1.395
+axi_clk     typ     137     1.463     1.527  1.570   1.454
+sample_clk  typ     358     1.039     1.136  1.178   1.082
+core_clk    fast    12980   0.758     1.042  1.275   0.993
+axi_clk     fast    137     0.979     1.029  1.060   0.980
+sample_clk  fast    358     0.686     0.756  0.790   0.720
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. On clean-4's
-routed database (integ-2) core_clk's latest sink reads 2.612 ns at the
-slow corner, within the specification's 2.7 ns limit; clean-2's ECO
-database had read 2.865 ns (integ-1).
+ports are clocked together with the block's mean register. On clean-5's
+final database (eco_best, the ECO round eco-28; integ-3) core_clk's latest
+sink reads 2.503 ns at the slow corner, within the specification's 2.7 ns
+limit; clean-4's routed database had read 2.612 ns (integ-2) and clean-2's
+ECO database 2.865 ns (integ-1). In that extraction three core_clk trunk nets,
+the root's net clknet_root_core_clk17091 among them, are open or partly
+extracted (so-16's parasitics check), so integ-3's core_clk figures leave
+part of those nets' wires out and may read low.
 
 4.4 Port skew
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-2, midway between
+an output are listed in the following table (run integ-3, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    84         1.898     2.461   2.237      0.338
-axi_clk     slow    135        2.228     2.373   2.309      0.081
-sample_clk  slow    348        1.590     1.790   1.732      0.142
-core_clk    typ     84         1.227     1.678   1.523      0.296
-axi_clk     typ     135        1.393     1.498   1.455      0.062
-sample_clk  typ     348        0.997     1.131   1.089      0.092
-core_clk    fast    84         0.857     1.206   1.094      0.236
-axi_clk     fast    135        0.932     1.011   0.981      0.048
-sample_clk  fast    348        0.657     0.759   0.725      0.068
+core_clk    slow    84         1.877     2.379   2.072      0.307
+axi_clk     slow    135        2.228     2.369   2.308      0.080
+sample_clk  slow    348        1.576     1.774   1.719      0.142
+core_clk    typ     84         1.187     1.616   1.395      0.221
+axi_clk     typ     135        1.393     1.495   1.454      0.061
+sample_clk  typ     348        0.989     1.122   1.082      0.092
+core_clk    fast    84         0.813     1.158   0.993      0.179
+axi_clk     fast    135        0.932     1.010   0.980      0.048
+sample_clk  fast    348        0.653     0.752   0.720      0.067
 ==========  ======  =========  ========  ======  =========  =====
 
 Every skew is within the 0.75 ns bound of sign-off's clocks check on
-clean-4's routed database (integ-2); clean-2's ECO database had read 0.848
+clean-5's final database (integ-3); clean-2's ECO database had read 0.848
 ns for sample_clk (integ-1, so-14). The register farthest from the
-reference is u_pkt_out.pkt_valid for core_clk, u_axi_regs.s_axi_bvalid for
-axi_clk and u_sample_fifo.storage[241] for sample_clk at the slow corner.
+reference at the slow corner is u_slot_buffer.u_slot0.rdata[6] for
+core_clk, u_axi_regs.s_axi_bvalid for axi_clk and
+u_sample_fifo.storage[241] for sample_clk.
 
 5 Resets
 ========

@@ -213,11 +213,11 @@ proc eco_drop_diodes {} {
 # Unloaded cells
 # ============================================================================
 
-# The repairs can take every load from a buffer: fanout18036, fanout18035
-# and fanout17769, buffers of the routed database, lost theirs to the
-# round's new buffers. Their nets then held the driver's pin alone, outside
-# the guides of the old route, and the router stopped with DRT-0222
-# (eco-26, eco-27). The output pin of every cell left without a load is
+# A cell can be left without a load: fanout18036, fanout18035 and
+# fanout17769, buffers of clean-5's routed database, drive antenna diodes
+# and nothing else there. Once the round removed the diodes, their nets held
+# the driver's pin alone, outside the guides of the old route, and the
+# router stopped with DRT-0222 (eco-26, eco-27). The output pin of every cell left without a load is
 # disconnected, so that its net has no pin to route; the cell stays in place,
 # since removing cells after remove_fillers made repair_antennas crash
 # (eco-25). Returns the cells.

@@ -11,7 +11,8 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-14.
+``signoff run signoff/bdet.toml --record``, here from run so-15; run so-16
+had not ended when the last run rows were written.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -112,4 +113,14 @@ eco-22     8a0c9cc  ECO round 1   8, 91,966 logic    n/a       n/a       n/a    
 so-15p     10abf13  sign-off      3, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
 so-15      d572dcc  sign-off      8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
 integ-2    d572dcc  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clean-5    7bd9079  make final    8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
+eco-23     38a1259  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+eco-24     b904489  ECO round 1   8, 91,966 logic    -1.51     -12.3     -0.53      0         0        n/a         route.rst
+eco-25     5b80146  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+eco-26     6ab81d9  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+eco-27     6ad24ac  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+eco-28     2b77d52  ECO round 1   8, 91,966 logic    -0.63     -0.92     -0.13      0         0        n/a         route.rst
+so-16      2b77d52  sign-off      8, 91,966 logic    -0.63     -0.92     -0.13      0         n/a      n/a         route.rst
+eco-29     2b77d52  ECO round 2   4, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+integ-3    2b77d52  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
