@@ -11,8 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-15; run so-16
-had not ended when the last run rows were written.
+``signoff run signoff/bdet.toml --record``, here from run so-16.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
