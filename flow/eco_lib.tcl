@@ -390,6 +390,26 @@ proc eco_turn_extension_nets {} {
   return $nets
 }
 
+# Nets with a non-default rule: the clock tree's trunk (core_clk, its root
+# and the first levels of each clock, 14 nets on clean-5). The router
+# changes kept wires where new wires crowd them ("the router also moves
+# neighbours and the clock trunks"), and on a non-default-rule net the wire
+# that it writes back can be open while it reports 0 violations: on clean-5's
+# 7_eco_groute.odb the round's first detailed route rewrote 8 such kept
+# wires, among them the three that sign-off found open (so-16; probe
+# trunk-1, runs/route.rst section 48), while the three that it routed from
+# nothing came out whole. Their wires are therefore taken up before every
+# detailed route of the round, which routes them afresh in their guides.
+proc eco_ndr_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Detailed route that keeps every existing wire. On a database with kept
 # wires the router can stop with DRT-1231 on a pin that holds a kept wire
 # but has no access point inside the router's current window (eco-15b,
@@ -407,6 +427,15 @@ proc eco_detailed_route {route_options} {
     }
     puts "ECO route try $try: wires taken up on [llength $nets] nets with a turn into an extended point"
     lappend taken_up {*}[lmap net $nets {$net getName}]
+    set trunk {}
+    foreach net [eco_ndr_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend trunk [$net getName]
+      }
+    }
+    puts "ECO route try $try: wires taken up on [llength $trunk] non-default-rule nets"
+    lappend taken_up {*}$trunk
     if {![catch {tee -variable route_log [list detailed_route {*}$route_options]} message]} {
       return $taken_up
     }
