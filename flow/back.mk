@@ -8,14 +8,14 @@ ROUTE_CORES ?= 12
 export ROUTE_CORES
 
 # The ECO rounds, each on the last one's database, and the best of them
-# (eco_best), which is the flow's last database. Two rounds: the second
-# repairs on the first one's extraction, which reached 0.000 ns setup and
-# +0.030 ns hold before its route (eco-29). Each round routes the clock
-# trunk's non-default-rule nets afresh before every detailed route, since
-# the router can leave a kept trunk wire open (so-16, eco-29: DRT-0206). The
-# round's DRT-1010 stops on clean-4 came from extracting in the routing
-# session (flow/eco_extract.tcl).
-ECO_ROUNDS = 7_eco 8_eco
+# (eco_best), which is the flow's last database. Three rounds: on clean-6
+# the first ended its route at -0.494 ns of setup, the second at -0.377 ns
+# with hold met, the third at -0.015 ns (eco-30 to eco-32). Each round
+# routes the clock trunk's non-default-rule nets afresh before every
+# detailed route, since the router can leave a kept trunk wire open (so-16,
+# eco-29: DRT-0206). The round's DRT-1010 stops on clean-4 came from
+# extracting in the routing session (flow/eco_extract.tcl).
+ECO_ROUNDS = 7_eco 8_eco 9_eco
 ECO_LAST   = eco_best
 
 KLAYOUT  = klayout -zz -r flow/gds.py
