@@ -6,53 +6,42 @@ bdet integration notes
 ========
 
 bdet is delivered to the chip as one hard block on IHP SG13G2. It holds
-90,147 logic cells (so-14) and seven RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
+91,966 logic cells (so-17's size check, buffers and ties aside) and seven
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
 runs its core at 118 MHz (8.47 ns) and has three clocks, three resets, a
 sample port on the west edge, a packet port on the east edge, an AXI4-Lite
 slave on the north edge and eight scan chains on the south edge. The ports and
 registers are specified in the interface document, and the function in the
 specification.
 
-The block is not signed off. The figures below come from the last full
-build, which is not yet the final database, and each table names its run.
-The runs are listed in the following table.
+The block is not signed off. The figures below come from the final
+database of run clean-7 unless a table names another run. The runs are
+listed in the following table.
 
 =========  =======  ==============================================================
 Run        Commit   What it made
 =========  =======  ==============================================================
-clean-2    768019b  ``make signoff`` from a clean checkout, final database 9_eco
-                    (third ECO round), its extraction at three corners, the GDS,
-                    the views and the own checks (runs/route.rst, section 38)
-so-14      768019b  the sign-off run on clean-2's 9_eco database, SIGNOFF FAIL
-integ-1    a74a890  scripts/integration_figures.sh on clean-2's 9_eco.odb and
-                    9_eco_after_{slow,typ,fast}.spef, one corner a session, one
-                    thread, 289 s
-clean-4    d572dcc  ``make signoff`` from a clean checkout, final database 6_final
-                    (the routed database, since the ECO round stopped), its
-                    extraction at three corners, the views and the sign-off
-                    run so-15 (runs/route.rst, section 46)
-integ-2    d572dcc  scripts/integration_figures.sh on clean-4's 6_final.odb and
-                    the slow, typical and fast extraction that its ECO round
-                    wrote, one corner a session, one thread
-clean-5    2b77d52  ``make signoff`` from a clean checkout (a clone of 7bd9079
-                    built to 6_final, then brought to 2b77d52, the earlier stages
-                    kept by their content stamps), final database eco_best from
-                    ECO round eco-28, the views and the sign-off run so-16
-                    (runs/route.rst, section 47)
-integ-3    2b77d52  scripts/integration_figures.sh on clean-5's eco_best.odb and
+clean-2    768019b  ``make signoff`` from a clean checkout, final database 9_eco,
+                    the views and the own checks (runs/route.rst, section 38);
+                    named below only for the stricter antenna reading
+clean-6    0772cd2  ``make signoff`` in clean-5's clone (built to 6_final from
+                    commit 7bd9079, the stages before the ECO rounds kept by
+                    their content stamps): two ECO rounds, the views, the
+                    sign-off run so-17 and the own checks (runs/route.rst,
+                    section 48)
+clean-7    9ef9bad  ``make signoff`` in the same clone: the third ECO round
+                    (eco-32), final database eco_best (a copy of 9_eco), its
+                    extraction at three corners, the views, the sign-off run
+                    so-18 and the own checks (runs/route.rst, section 48)
+integ-5    9ef9bad  scripts/integration_figures.sh on clean-7's eco_best.odb and
                     its slow, typical and fast extraction, one corner a session,
                     one thread
 =========  =======  ==============================================================
 
-Sections 4.3 and 4.4 come from clean-5 (integ-3); the other sections
-still give clean-2's figures where they name it. so-16 leaves the following
-misses open on clean-5's final database, and each can move the figures of
-this document: setup slack of -0.631 ns at the slow corner, hold slack of
--0.132 ns at the fast corner, three core_clk trunk nets that the ECO
-round's router left open (so-16's parasitics check), four capacitance
-misses at the slow corner and one net over the antenna ratio. The
-figures of integ-1 are made again by running the script on a later
-database, which writes build/integration/figures.txt::
+The misses that remain open on clean-7's final database are listed in the
+README and in signoff/pending, each with its figure; each can move the
+figures of this document. The figures are made again by running the
+script on a later database, which writes build/integration/figures.txt::
 
     scripts/integration_figures.sh build/flow
 
@@ -64,14 +53,14 @@ database, which writes build/integration/figures.txt::
 
 The block is a rectangle with its origin at the south-west corner of the
 die. Its outline and the SRAM placements are listed in the following table
-(run integ-1, coordinates in um).
+(run integ-5, coordinates in um).
 
 =============  ===========  ==============================  ================
 Object         Orientation  Lower left to upper right       Role
 =============  ===========  ==============================  ================
-Die                         (0, 0) to (2,586.72, 1,863.54)
+Die                         (0, 0) to (2,588.16, 1,863.54)
 Core                        (20.16, 22.68) to               rows
-                            (2,566.56, 1,840.86)
+                            (2,568.00, 1,840.86)
 SLOT0          MX           (20.16, 22.68) to               slot buffer
                             (804.64, 214.02)
 SLOT1          MX           (20.16, 294.84) to              slot buffer
@@ -80,12 +69,12 @@ SLOT2          R0           (20.16, 1,375.92) to            slot buffer
                             (804.64, 1,567.26)
 SLOT3          R0           (20.16, 1,648.08) to            slot buffer
                             (804.64, 1,839.42)
-FRAG0          R0           (1,781.76, 1,375.92) to         fragment store
-                            (2,566.24, 1,567.26)
-FRAG1          R0           (1,781.76, 1,648.08) to         fragment store
-                            (2,566.24, 1,839.42)
-COMB           MX           (1,781.76, 22.68) to            metric store
-                            (2,566.24, 214.02)
+FRAG0          R0           (1,783.20, 1,375.92) to         fragment store
+                            (2,567.68, 1,567.26)
+FRAG1          R0           (1,783.20, 1,648.08) to         fragment store
+                            (2,567.68, 1,839.42)
+COMB           MX           (1,783.20, 22.68) to            metric store
+                            (2,567.68, 214.02)
 =============  ===========  ==============================  ================
 
 The SRAM instances are u_slot_buffer.u_slot{0..3}.u_macro,
@@ -98,7 +87,7 @@ The block has 221 signal pins (104 inputs, 117 outputs) and the two supply
 pins of section 3. Every signal pin is a 0.72 x 0.20 um rectangle at the die
 edge, on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. The pins by edge are listed in the following table (run
-integ-1). Positions are the pin centres along the edge, in um from the
+integ-5). Positions are the pin centres along the edge, in um from the
 south-west corner.
 
 =====  ======  =====================================  ====  =====================
@@ -110,19 +99,19 @@ West   Metal3  smp_valid, smp_ready, smp_i[7:0],      24    y 922.32 to 941.64
 East   Metal3  pkt_valid, pkt_ready, pkt_data[63:0],  68    y 903.84 to 960.12
                pkt_first, pkt_last
 North  Metal4  sample_clk                             1     x 824.64
-North  Metal4  axi_clk                                1     x 1,245.12
-North  Metal4  core_rst_n                             1     x 1,255.68
-North  Metal4  axi_rst_n                              1     x 1,266.24
-North  Metal4  core_clk                               1     x 1,293.12
-North  Metal4  s_axi_* except the nine below          97    x 1,246.08 to 1,341.12
-North  Metal4  s_axi_wdata[31:24], s_axi_wstrb[3]     9     x 1,743.36 to 1,751.04
+North  Metal4  core_rst_n                             1     x 1,269.12
+North  Metal4  axi_rst_n                              1     x 1,293.12
+North  Metal4  core_clk                               1     x 1,294.08
+North  Metal4  axi_clk                                1     x 1,338.24
+North  Metal4  s_axi_* except the nine below          97    x 1,246.08 to 1,342.08
+North  Metal4  s_axi_wdata[31:24], s_axi_wstrb[3]     9     x 1,745.28 to 1,752.96
 South  Metal4  scan_in[7:0], scan_out[7:0]            16    x 815.04 to 829.44
-South  Metal4  test_mode                              1     x 1,293.12
-South  Metal4  scan_en                                1     x 1,294.08
+South  Metal4  scan_en                                1     x 1,293.12
+South  Metal4  test_mode                              1     x 1,294.08
 =====  ======  =====================================  ====  =====================
 
 The bits of a bus are not in index order along the edge, because the pin
-placer orders them by their connections inside. The PIN lines of integ-1's
+placer orders them by their connections inside. The PIN lines of integ-5's
 figures.txt give the edge, layer and position of every pin, and the hand-off
 includes a pin-order file (section 11). s_axi_wdata[31:24] and
 s_axi_wstrb[3] have no load inside the block, because no register has a
@@ -135,19 +124,17 @@ of it.
 
 Every output is driven by an sg13g2_buf_1, and every input that has a load
 enters one buffer or delay cell (sample_clk two). The cells behind the pins
-are listed in the following table (run integ-1).
+are listed in the following table (run integ-5, read from eco_best.v).
 
 ========================  =====================================================
 Cell                      Pins
 ========================  =====================================================
 sg13g2_buf_16             core_clk, sample_clk (two cells)
-sg13g2_buf_4              axi_clk
-sg13g2_buf_2              sample_rst_n, smp_q[4], scan_in[7]
-sg13g2_dlygate4sd3_1      axi_rst_n, s_axi_wdata[23:16], scan_in[1], scan_in[2],
-                          scan_in[3], scan_in[5]
-sg13g2_buf_1              the other 76 inputs with a load, and all 117 outputs
-sg13g2_antennanp          diodes on scan_in[0] (one), scan_in[1] (two),
-                          scan_in[2] (two) and scan_in[5] (one)
+sg13g2_dlygate4sd3_1      axi_clk, core_rst_n, s_axi_wdata[17], s_axi_wdata[18],
+                          s_axi_wdata[21], scan_in[3:0]
+sg13g2_buf_1              84 other inputs with a load, and all 117 outputs
+sg13g2_antennanp          diodes on scan_in[0], scan_in[2], scan_in[3] and
+                          scan_in[5] (two each)
 ========================  =====================================================
 
 3 Power
@@ -159,18 +146,18 @@ sg13g2_antennanp          diodes on scan_in[0] (one), scan_in[1] (two),
 The block has one supply, VDD at 1.2 V with VSS, which feeds the standard
 cells and the SRAMs' VDD! and VDDARRAY! alike. Its supply pins are the
 vertical TopMetal1 straps of its grid, each running nearly the full height
-of the die. They are listed in the following table (run integ-1, x in um).
+of the die. They are listed in the following table (run integ-5, x in um).
 
 ===  =================================  ===========  ===================
 Net  Shapes                             Width        y
 ===  =================================  ===========  ===================
 VDD  17 straps, x 132.46 to 2,551.66    2.2 um       8.68 to 1,854.86
      at a pitch of 151.2 um
-VDD  ring sides at x 6.16 and 2,575.56  5.0 um       8.68 to 1,854.86
+VDD  ring sides at x 6.16 and 2,577.00  5.0 um       8.68 to 1,854.86
 VSS  17 straps, x 56.86 to 2,476.06     2.2 um       8.68 to 1,854.86
      at a pitch of 151.2 um
 VSS  ring sides at x 13.16 and          5.0 um       15.68 to 1,847.86
-     2,568.56
+     2,570.00
 ===  =================================  ===========  ===================
 
 Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
@@ -236,31 +223,33 @@ in the block's analysis and comes out of the slack of the crossing paths
 -------------------------
 
 The worst slack of the paths between core_clk and axi_clk is listed in the
-following table (run integ-1, func mode, in ns, uncertainty included).
+following table (run integ-5, func mode, in ns, uncertainty included).
 
 ===========================  ======  ======  ======
 Paths                        slow    typ     fast
 ===========================  ======  ======  ======
-core_clk to axi_clk, setup   2.686   4.962   6.222
-core_clk to axi_clk, hold    1.139   0.722   0.469
-axi_clk to core_clk, setup   -0.017  3.441   5.304
-axi_clk to core_clk, hold    0.709   0.338   0.150
+core_clk to axi_clk, setup   1.629   4.348   5.853
+core_clk to axi_clk, hold    0.604   0.468   0.360
+axi_clk to core_clk, setup   0.091   3.373   5.196
+axi_clk to core_clk, hold    0.931   0.452   0.189
 ===========================  ======  ======  ======
 
 An axi_clk edge that arrives late against core_clk costs the core-to-AXI
 hold paths and the AXI-to-core setup paths. One that arrives early costs
 the core-to-AXI setup paths and the AXI-to-core hold paths. On this
-database the chip may let axi_clk arrive at most 0.150 ns early (fast
-corner) and not late at all, because the AXI-to-core setup paths already
-miss by 0.017 ns at the slow corner (cmd_index[2] of the AXI slave to the
-claim queue). A divider that launches axi_clk from a core_clk edge must
-have its delay balanced against the core_clk path to the block.
+database the chip may let axi_clk arrive at most 0.189 ns early (fast
+corner, AXI-to-core hold) and at most 0.091 ns late (slow corner,
+AXI-to-core setup: cmd_index[3] of the AXI slave to scan_entry[30] of the
+claim queue, which was the block's worst setup path, at -0.377 ns, in
+so-17 on the database before the third ECO round).
+A divider that launches axi_clk from a core_clk edge must have its delay
+balanced against the core_clk path to the block.
 
 4.3 Insertion delay
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-3, late rising arrival, func
+is listed in the following table (run integ-5, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -268,56 +257,55 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    12980   1.776     2.176  2.503   2.072
+core_clk    slow    12980   1.912     2.324  2.756   2.213
 axi_clk     slow    137     2.339     2.423  2.488   2.308
-sample_clk  slow    358     1.655     1.804  1.863   1.719
-core_clk    typ     12980   1.113     1.465  1.739   1.395
+sample_clk  slow    358     1.657     1.803  1.861   1.717
+core_clk    typ     12980   1.227     1.581  1.937   1.505
 axi_clk     typ     137     1.463     1.527  1.570   1.454
-sample_clk  typ     358     1.039     1.136  1.178   1.082
-core_clk    fast    12980   0.758     1.042  1.275   0.993
+sample_clk  typ     358     1.040     1.135  1.177   1.081
+core_clk    fast    12980   0.851     1.134  1.426   1.080
 axi_clk     fast    137     0.979     1.029  1.060   0.980
-sample_clk  fast    358     0.686     0.756  0.790   0.720
+sample_clk  fast    358     0.685     0.755  0.787   0.719
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. On clean-5's
-final database (eco_best, the ECO round eco-28; integ-3) core_clk's latest
-sink reads 2.503 ns at the slow corner, within the specification's 2.7 ns
-limit; clean-4's routed database had read 2.612 ns (integ-2) and clean-2's
-ECO database 2.865 ns (integ-1). In that extraction three core_clk trunk nets,
-the root's net clknet_root_core_clk17091 among them, are open or partly
-extracted (so-16's parasitics check), so integ-3's core_clk figures leave
-part of those nets' wires out and may read low.
+ports are clocked together with the block's mean register. On clean-7's
+final database (eco_best, ECO round eco-32; integ-5), with every trunk net
+extracted, core_clk's latest sink reads 2.756 ns at the slow
+corner, over the specification's 2.7 ns limit (signoff/pending). clean-5's
+integ-3 had read 2.503 ns on an extraction in which three core_clk trunk
+nets were open, and clean-4's routed database, before any ECO round, 2.612
+ns (integ-2).
 
 4.4 Port skew
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-3, midway between
+an output are listed in the following table (run integ-5, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    84         1.877     2.379   2.072      0.307
+core_clk    slow    84         2.011     2.469   2.213      0.256
 axi_clk     slow    135        2.228     2.369   2.308      0.080
-sample_clk  slow    348        1.576     1.774   1.719      0.142
-core_clk    typ     84         1.187     1.616   1.395      0.221
+sample_clk  slow    348        1.578     1.772   1.717      0.139
+core_clk    typ     84         1.298     1.686   1.505      0.207
 axi_clk     typ     135        1.393     1.495   1.454      0.061
-sample_clk  typ     348        0.989     1.122   1.082      0.092
-core_clk    fast    84         0.813     1.158   0.993      0.179
+sample_clk  typ     348        0.990     1.121   1.081      0.091
+core_clk    fast    84         0.904     1.214   1.080      0.176
 axi_clk     fast    135        0.932     1.010   0.980      0.048
-sample_clk  fast    348        0.653     0.752   0.720      0.067
+sample_clk  fast    348        0.653     0.750   0.719      0.066
 ==========  ======  =========  ========  ======  =========  =====
 
-Every skew is within the 0.75 ns bound of sign-off's clocks check on
-clean-5's final database (integ-3); clean-2's ECO database had read 0.848
-ns for sample_clk (integ-1, so-14). The register farthest from the
-reference at the slow corner is u_slot_buffer.u_slot0.rdata[6] for
-core_clk, u_axi_regs.s_axi_bvalid for axi_clk and
-u_sample_fifo.storage[241] for sample_clk.
+Every skew is within the bounds of sign-off's clocks check in func mode
+(0.5 ns for core_clk, 0.508 ns for axi_clk, 0.75 ns for sample_clk), which
+passed in so-17. The register farthest from the reference at the slow
+corner is u_slot_buffer.u_slot0.rdata[6] for core_clk,
+u_axi_regs.s_axi_bvalid for axi_clk and u_sample_fifo.storage[241] for
+sample_clk.
 
 5 Resets
 ========
@@ -421,7 +409,7 @@ check shifted a pattern through all eight chains of the final database.
 
 The SRAMs' BIST port is not used, and the SRAMs have no test access of their
 own at the block's pins. Their tie-offs are listed in the following table
-(run integ-1, pins over all seven macros).
+(run integ-5, pins over all seven macros).
 
 ===============================================  =====  ============  ========
 Pins                                             Level  Cell          Count

@@ -122,4 +122,14 @@ eco-28     2b77d52  ECO round 1   8, 91,966 logic    -0.63     -0.92     -0.13  
 so-16      2b77d52  sign-off      8, 91,966 logic    -0.63     -0.92     -0.13      0         n/a      n/a         route.rst
 eco-29     2b77d52  ECO round 2   4, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 integ-3    2b77d52  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+trunk-1    draft    ECO route     8, 91,966 logic    n/a       n/a       n/a        0         0        n/a         route.rst
+eco-30     0772cd2  ECO round 1   8, 91,966 logic    -0.49     -0.74     -0.18      0         0        n/a         route.rst
+eco-31     0772cd2  ECO round 2   8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
+clean-6    0772cd2  make signoff  8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
+so-17      0772cd2  sign-off      8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
+eco-32     0772cd2  ECO round 3   8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
+cap-1      draft    ECO repair    2, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clean-7    9ef9bad  make signoff  8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
+so-18      9ef9bad  sign-off      8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
+integ-5    9ef9bad  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
