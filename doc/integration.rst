@@ -164,10 +164,10 @@ Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
 2.0 um wide every 75.6 um over the SRAMs, which cross the SRAMs' Metal4
 supply stripes, and the north and south sides of the core ring on Metal5.
 TopMetal2 holds no shape of the block, and signals are routed on Metal1 to
-Metal5 only (so-14 found no net above Metal5 and none above TopMetal1).
+Metal5 only (so-18 found no net above Metal5 and none above TopMetal1).
 The chip connects its TopMetal2 grid to the block with TopVia2 onto the
 TopMetal1 straps, anywhere along their length, and should reach every strap
-of both nets. so-14 computed the
+of both nets. so-18 computed the
 drop with ideal supplies on all 19 shapes of each net, so a chip grid that
 leaves straps unconnected gives a larger drop inside the block than the
 figure below.
@@ -179,16 +179,16 @@ The drops of the chip grid and of the block add, so the limit is shared.
 The block's share is the specification's limit of 3% per rail (36 mV at
 1.2 V), from its TopMetal1 pins to its cells. The chip's own grid, up to
 those pins, must fit in what the chip's limit leaves after that 3%. The
-block's figures are listed in the following table (run so-14, static
+block's figures are listed in the following table (run so-18, static
 analysis with ideal supplies at the pins).
 
 ====================  ===========================================
 Figure                Value
 ====================  ===========================================
-Power, workload       36.01 mW (typical corner, func mode, bench
+Power, workload       37.14 mW (typical corner, func mode, bench
                       run +test=workload)
-Drop, VDD             1.13 mV (0.094%)
-Drop, VSS             1.19 mV (0.099%)
+Drop, VDD             1.83 mV (0.153%)
+Drop, VSS             1.41 mV (0.118%)
 ====================  ===========================================
 
 The power figure uses activity from a zero-delay simulation, so it leaves
@@ -370,7 +370,7 @@ Every input is assumed to be driven by an sg13g2_buf_4, and every output to
 carry 10 fF. In the func mode sample_rst_n is also bounded to one core
 period (8.47 ns) into the block with its hold check cut, as the sample
 FIFO's crossings are, and scan_en and test_mode are held at 0 by case
-analysis. so-14 passed its check of these budgets against the
+analysis. so-18 passed its check of these budgets against the
 specification's (sdc PASS), and its worst setup and hold paths lie inside
 the block.
 
@@ -380,17 +380,17 @@ the block.
 The block has eight scan chains, each of one clock domain. Every flop is
 scanned except the first stage of each synchronizer, and the SRAM arrays are
 not in any chain. The chains are listed in the following table (lengths from
-clean-2's own check scan-shift on the final database, pins from integ-1).
+clean-7's own check scan-shift on the final database, pins from integ-5).
 
 =====  ==========  =====  ==========  ===========  ======
 Chain  Clock       Flops  Input       Output       x (um)
 =====  ==========  =====  ==========  ===========  ======
-0      core_clk    2143   scan_in[0]  scan_out[0]  815.04
-1      core_clk    2144   scan_in[1]  scan_out[1]  816.96
-2      core_clk    2144   scan_in[2]  scan_out[2]  818.88
-3      core_clk    2144   scan_in[3]  scan_out[3]  820.80
-4      core_clk    2144   scan_in[4]  scan_out[4]  822.72
-5      core_clk    2144   scan_in[5]  scan_out[5]  824.64
+0      core_clk    2161   scan_in[0]  scan_out[0]  815.04
+1      core_clk    2161   scan_in[1]  scan_out[1]  816.96
+2      core_clk    2161   scan_in[2]  scan_out[2]  818.88
+3      core_clk    2161   scan_in[3]  scan_out[3]  820.80
+4      core_clk    2161   scan_in[4]  scan_out[4]  822.72
+5      core_clk    2161   scan_in[5]  scan_out[5]  824.64
 6      axi_clk     136    scan_in[6]  scan_out[6]  826.56
 7      sample_clk  352    scan_in[7]  scan_out[7]  828.48
 =====  ==========  =====  ==========  ===========  ======
@@ -401,7 +401,7 @@ from one 25 MHz (40 ns) tester source, rising edges together. test_mode
 forces every clock gate open and bypasses the reset synchronizers.
 Functional operation takes scan_en = 0 and test_mode = 0. The constraints
 time two modes, func and shift, so capture cycles (scan_en = 0 with
-test_mode = 1) are not timed as a mode of their own. clean-2's scan-shift
+test_mode = 1) are not timed as a mode of their own. clean-7's scan-shift
 check shifted a pattern through all eight chains of the final database.
 
 8 SRAM test and delay pins
@@ -445,22 +445,26 @@ A_BIST_EN                          50.4075                Metal3  3.2 (Metal2),
 A_DOUT[63:0]                       diffusion 0.988        Metal2
 =================================  =====================  ======  =================
 
-The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-14's antenna check
-found no net over a rule on the final database. clean-2's own check
-antenna-strict reads the kit's antenna deck without the credit for a diode
-that only a higher metal joins, on the final GDS with the SRAMs' own layout.
-That stricter reading shows two nets over a ratio of 200: 203.7 on a gate
-inside SLOT1 at (23.09, 480.33) um, 5.9 um from its pin edge, and 201.0 on
-a standard-cell gate at (1,321.38, 786.72) um. They are figures of the
-stricter reading, not of sign-off.
+The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-18's antenna check
+finds two standard-cell nets over the ratio of 200 on the final database,
+net18004 at _227405_/A2 (509.3 on Metal3) and net18622 at _227427_/A
+(332.1 on Metal3), both open in signoff/pending; no net into an SRAM is
+over its rule. clean-2's reading with the stricter antenna deck (the kit's
+deck without the credit for a diode that only a higher metal joins, on the
+GDS with the SRAMs' own layout) showed two nets over a ratio of 200 then:
+203.7 on a gate inside SLOT1 at (23.09, 480.33) um, 5.9 um from its pin
+edge, and 201.0 on a standard-cell gate at (1,321.38, 786.72) um. They
+are figures of the stricter reading on clean-2's database, not of
+sign-off, and that reading was not repeated on clean-7's.
 
 For the chip's own nets, every input pin ends on the gates of section 2.3
 (sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_2 0.2132 um2, sg13g2_buf_4
 0.3146 um2, sg13g2_buf_16 1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2
 of gate area on Metal1, from the kit's cell LEF), and every output is
-driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-2's LEF view
-carries no antenna statement on the block's pins, so a chip check that reads
-only that view sees no gate behind them.
+driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-7's LEF view
+carries ANTENNAMODEL and ANTENNAGATEAREA or ANTENNADIFFAREA on its signal
+pins (225 statements), so a chip check that reads it sees the gates and
+drivers behind them.
 
 10 Estimates
 ============
@@ -471,9 +475,10 @@ estimates:
 - The sky130 reference is synthesized only and timed with ideal clocks, no
   wires and the typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 at
   every corner, because that SRAM has typical views only. Its setup slack at
-  12.5 ns in clean-2's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
+  12.5 ns in clean-7's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
   (tt_025C_1v80) and 2.314 ns (ff_n40C_1v95). Its packet output equalled
-  the IHP netlist's cycle for cycle on the workload (clean-2, 75 words).
+  the IHP netlist's cycle for cycle on the workload (clean-7's ref-compare,
+  75 words), and all 24 bench runs passed on it (clean-7's sky130-bench).
 - The IHP SRAM has slow, typical and fast views, but its fast view is
   characterized at -55 C and the cells' at -40 C. The fast corner pairs the
   two.
@@ -486,24 +491,34 @@ estimates:
 11 Hand-off views
 =================
 
-The hand-off views are built by ``make handoff`` from the last ECO
-database. The following list gives the deliverables and what is known of
-each from clean-2's build. Each item marked "not confirmed" was not checked
-against a file for this document.
+The hand-off views are built by ``make handoff`` from the flow's last
+database (eco_best), one Liberty view a corner in a session of its own.
+clean-7 built them in its ``make signoff``, and ``make views-check`` in the
+same clone (run handoff-2) read each one back; every read-back passed. The
+deliverables are listed below, in build/flow/views/.
 
-- GDS of the block, merged with the SRAMs' own layout. clean-2's 9_eco.gds
-  is merged, and so-14's LVS found no macro that differs from its own GDS.
-  The hand-off file is not confirmed.
-- LEF abstract. clean-2's view (views/bdet.lef) has the outline of section
-  2.1, the signal pins of section 2.2, the supply pins of section 3.1 on
-  TopMetal1, obstructions over the whole outline on Metal1 to TopMetal1
-  and nothing on TopMetal2. It carries no antenna statement (section 9).
-- Liberty at the slow and fast corners (views/bdet_slow.lib and
-  bdet_fast.lib in clean-2). A typical view is not among the deliverables.
-- Netlist (views/bdet.v in clean-2, fill cells removed).
-- SPEF at the slow, typical and fast corners. clean-2's views hold slow and
-  fast only, so the typical SPEF is not confirmed.
-- A stand-alone SDC. clean-2's views/bdet.sdc refers to register pins
-  inside the block, so the stand-alone SDC is not confirmed.
-- Pin-order file. clean-2 has none, so it is not confirmed.
-- sky130 reference netlist (build/own/sky130/bdet_sky130.v in clean-2).
+- bdet.gds: the block merged with the SRAMs' own layout. KLayout read it
+  back with 218 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
+  compared its 223 pins with the LEF's, and found Metal1 to Metal5 and
+  TopMetal1 obstructed. so-18's LVS found no macro that differs from its
+  own GDS.
+- bdet.lef: the outline of section 2.1, the 221 signal pins of section 2.2
+  with their antenna values, the supply pins of section 3.1 on TopMetal1,
+  obstructions over the whole outline on Metal1 to Metal5 and over 91.7%
+  of it on TopMetal1 (the straps left open), nothing on TopMetal2.
+- bdet_slow.lib and bdet_fast.lib: the block's timing at the slow and fast
+  corners, written from an SDC without set_driving_cell. OpenSTA read both
+  back (pkt_valid clock to output 3.583 ns slow, 1.504 ns fast). A typical
+  view is not among the deliverables.
+- bdet.v: the gate netlist, fill cells removed.
+- bdet_slow.spef, bdet_typ.spef and bdet_fast.spef: the extraction at each
+  corner. Each was read with the netlist and the hand-off SDC in func and
+  shift mode, and every one of the 221 ports was found constrained.
+- bdet.sdc: the stand-alone SDC. It sources no file of the sign-off tool or
+  of the flow and gives every clock, generated clock, case analysis and port
+  delay by number in both modes.
+- bdet_pins.txt: the pin order, generated by flow/handoff/pin_order.tcl
+  from eco_best.odb and the hand-off SDC, with every port's edge, order,
+  layer, position and clock.
+- bdet_sky130.v: the sky130 reference netlist, which OpenSTA read back
+  with the sky130 cells.

@@ -131,5 +131,6 @@ eco-32     0772cd2  ECO round 3   8, 91,966 logic    -0.02     -0.03     0.00   
 cap-1      draft    ECO repair    2, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 clean-7    9ef9bad  make signoff  8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
 so-18      9ef9bad  sign-off      8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
+handoff-2  9ef9bad  hand-off      8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 integ-5    9ef9bad  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
