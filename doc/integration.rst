@@ -273,10 +273,12 @@ insertion delay at each pin, so that the chip's registers on the block's
 ports are clocked together with the block's mean register. On clean-7's
 final database (eco_best, ECO round eco-32; integ-5), with every trunk net
 extracted, core_clk's latest sink reads 2.756 ns at the slow
-corner, over the specification's 2.7 ns limit (signoff/pending). clean-5's
-integ-3 had read 2.503 ns on an extraction in which three core_clk trunk
-nets were open, and clean-4's routed database, before any ECO round, 2.612
-ns (integ-2).
+corner, over the specification's 2.7 ns limit, on the ECO round's own
+extraction; the own check clock-insertion reads 2.784 ns for the same
+12,980 sinks on so-18's extraction (signoff/pending). Earlier readings, listed in runs/README.rst,
+were lower: 2.503 ns on clean-5's final database (integ-3), whose
+extraction left three core_clk trunk nets open, and 2.612 ns on clean-4's
+routed database before any ECO round (integ-2).
 
 4.4 Port skew
 -------------
