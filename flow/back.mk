@@ -8,14 +8,21 @@ ROUTE_CORES ?= 12
 export ROUTE_CORES
 
 # The ECO rounds, each on the last one's database, and the best of them
-# (eco_best), which is the flow's last database. Three rounds: on clean-6
-# the first ended its route at -0.494 ns of setup, the second at -0.377 ns
-# with hold met, the third at -0.015 ns (eco-30 to eco-32). Each round
-# routes the clock trunk's non-default-rule nets afresh before every
-# detailed route, since the router can leave a kept trunk wire open (so-16,
-# eco-29: DRT-0206). The round's DRT-1010 stops on clean-4 came from
-# extracting in the routing session (flow/eco_extract.tcl).
-ECO_ROUNDS = 7_eco 8_eco 9_eco
+# (eco_best), which is the flow's last database. Three ordinary rounds
+# (flow/eco.tcl): on clean-6 the first ended its route at -0.494 ns of
+# setup, the second at -0.377 ns with hold met, the third at -0.015 ns
+# (eco-30 to eco-32). Each round routes the clock trunk's non-default-rule
+# nets afresh before every detailed route, since the router can leave a
+# kept trunk wire open (so-16, eco-29: DRT-0206); probe trunk-1 counted 11
+# such kept wires rewritten, not the 8 that the note in flow/eco_lib.tcl
+# gives (runs/route.rst section 48), which stays as it is because a change
+# to that file reruns every round. The round's DRT-1010 stops on clean-4
+# came from extracting in the routing session (flow/eco_extract.tcl).
+# Two closing rounds (flow/eco_close.tcl) follow: the misses that so-18
+# left after the third round (a load over its limit, two antenna pins, two
+# detoured clock nets) are fixed by name, and the second closing round
+# repairs on the first one's extraction.
+ECO_ROUNDS = 7_eco 8_eco 9_eco 10_eco 11_eco
 ECO_LAST   = eco_best
 
 KLAYOUT  = klayout -zz -r flow/gds.py
@@ -87,14 +94,14 @@ endef
 # The first round starts from the final database, and each later one from
 # the last round's database and extraction.
 
-# stage name, input stage, further inputs
+# stage name, input stage, further inputs, round script
 define eco_round
-$(STAMPS)/$(1).hash: flow/eco.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb $(3)
+$(STAMPS)/$(1).hash: flow/$(4).tcl flow/eco_lib.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb $(3)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call RUN_TIME,$(1)) \
-	  env ECO_INPUT=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(1).log 2>&1 \
+	  env ECO_INPUT=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/$(4).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || (tail -30 $(LOGS)/$(1).log; exit 1)
 
 $(BUILD)/$(1).def $(BUILD)/$(1).v $(BUILD)/$(1).sdc: $(BUILD)/$(1).odb
@@ -106,9 +113,11 @@ endef
 
 round_spef = $(foreach corner,slow typ fast,$(BUILD)/$(1)_after_$(corner).spef)
 
-$(eval $(call eco_round,7_eco,6_final,))
-$(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco)))
-$(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco)))
+$(eval $(call eco_round,7_eco,6_final,,eco))
+$(eval $(call eco_round,8_eco,7_eco,$(call round_spef,7_eco),eco))
+$(eval $(call eco_round,9_eco,8_eco,$(call round_spef,8_eco),eco))
+$(eval $(call eco_round,10_eco,9_eco,$(call round_spef,9_eco),eco_close))
+$(eval $(call eco_round,11_eco,10_eco,$(call round_spef,10_eco),eco_close))
 
 # A round can end worse than the one before it, so the flow's last database
 # is a copy of the round with the best slack after its route, or of the

@@ -390,15 +390,16 @@ proc eco_turn_extension_nets {} {
   return $nets
 }
 
-# Nets with a non-default rule: core_clk's trunk (its port net, root and
-# first levels, and three balance nets; 14 nets on clean-5). On clean-5's
-# 7_eco_groute.odb the round's first detailed route rewrote the kept wires
-# of all 11 such nets that had one, the three that sign-off found open in
-# so-16 among them, while the three that it routed from nothing came out
-# whole, and it reported 0 violations (probe trunk-1, runs/route.rst
-# section 48). Their wires are therefore taken up before every detailed
-# route of the round, which routes them afresh in their guides; so-17 then
-# found no open net.
+# Nets with a non-default rule: the clock tree's trunk (core_clk, its root
+# and the first levels of each clock, 14 nets on clean-5). The router
+# changes kept wires where new wires crowd them ("the router also moves
+# neighbours and the clock trunks"), and on a non-default-rule net the wire
+# that it writes back can be open while it reports 0 violations: on clean-5's
+# 7_eco_groute.odb the round's first detailed route rewrote 8 such kept
+# wires, among them the three that sign-off found open (so-16; probe
+# trunk-1, runs/route.rst section 48), while the three that it routed from
+# nothing came out whole. Their wires are therefore taken up before every
+# detailed route of the round, which routes them afresh in their guides.
 proc eco_ndr_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
