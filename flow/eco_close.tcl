@@ -1,24 +1,26 @@
 # ============================================================================
 # eco_close.tcl
-# Closing ECO round: the last round's electrical, antenna and clock misses
-# by name, then the timing repair of a round
+# Closing ECO round: the last round's electrical and antenna misses by
+# name, the timing repair of a round, and long wires on the paths it leaves
 # ============================================================================
 
 # A closing round starts from a routed round's database, extraction and
-# antenna report, and ahead of the repair fixes three classes that the
-# ordinary round (flow/eco.tcl) leaves (so-18, runs/route.rst section 49):
-# - a driver whose extracted load is near its Liberty limit gets the next
+# antenna report, and fixes three classes that the ordinary round
+# (flow/eco.tcl) leaves (so-18, runs/route.rst section 49):
+# - ahead of the repair, a driver whose extracted load is near its Liberty limit gets the next
 #   drive strength; repair_design left _227386_ (sg13g2_inv_1, 304.9 fF
 #   against 0.3 pF) as it was (probe cap-1);
-# - a gate pin that the last round's antenna check still found over the
+# - ahead of the repair, a gate pin that the last round's antenna check still found over the
 #   ratio gets a buffer beside it, whose larger gate takes the long wire;
 #   the diode rounds put five diodes on each of the two nets of so-18, all
 #   at the far load, and left both over the ratio;
-# - a clock net that the last route detoured is routed again; the latest
-#   core_clk sinks hang below clknet_4_5__leaf_u_lane_array.u_lane_seq.gclk,
-#   1,635 um of wire (700 um on Metal2 and Metal3) for a 648 um half
-#   perimeter, and FRAG0's clock pin below
-#   clknet_4_3_0_u_erasure_dec.dec_clk, 717 um for 273 um (probe close-1).
+# - after the timing repair, a net on a path still under the setup margin
+#   whose wire is long gets a buffer beside its driver; repair_timing left
+#   so-18's worst path as it was, an sg13g2_nand2_2 (the largest size)
+#   driving 131 fF of wire from FRAG0's A_DOUT[59] to a gate 537 um away,
+#   and the route of eco-33 lengthened that wire to 152 fF (-0.103 ns).
+# Routing the two detoured clock nets again did not shorten them (eco-33:
+# 717.1 um and 1,637.2 um routed, as before), so the round no longer does.
 # The rest repeats flow/eco.tcl with a wider setup margin, which is kept
 # apart from it since a change there reruns every ordinary round.
 
@@ -204,53 +206,58 @@ proc eco_size_overloaded {margin} {
   return $resized
 }
 
-# Clock nets whose routed wire is over ratio times the half perimeter of
-# their pins and over min_um long. Port nets and non-default-rule nets are
-# left out: the first set the port skew, and the second are routed afresh
-# by every round anyway.
-proc eco_detoured_clock_nets {ratio min_um} {
-  set decoder [odb::new_dbWireDecoder]
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    if {[llength [$net getBTerms]] > 0 || [$net getNonDefaultRule] ne "NULL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set length 0
-    set last ""
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ?
-          [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-        if {$last ne ""} {
-          incr length [expr {abs([lindex $point 0] - [lindex $last 0])
-            + abs([lindex $point 1] - [lindex $last 1])}]
-        }
-        set last $point
-      } elseif {$op <= 3} {
-        set last ""
+# Every net on a path whose slow slack is under margin, driven by a logic
+# gate and holding over min_wire pF of wire on the loaded parasitics, gets
+# the buffer beside its driver, which then drives the long wire. A net
+# that a buffer or inverter drives is left to the repair's sizing: a
+# scratch session on 10_eco of eco-33 that also buffered wire11413
+# (sg13g2 buffer, 104.6 fF) took FRAG1's rdata[51] from +0.098 to -0.071
+# ns. Returns the buffers added.
+proc eco_buffer_long_wires {margin min_wire buffer} {
+  set scene [sta::find_scene slow]
+  set block [ord::get_db_block]
+  set done {}
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name $pin]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
       }
-    }
-    if {$length > $ratio * $half_perimeter && $length > [dbu $min_um]} {
-      lappend nets $net
-      puts [format "detoured clock net %s: %.1f um routed, %.1f um half perimeter" \
-        [$net getName] [um $length] [um $half_perimeter]]
+      if {$iterm eq "NULL"} {
+        puts "WARNING: driver pin $name not found in the database, left"
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[[$iterm getInst] getMaster] isBlock]
+          || [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+      dict set done [$net getName] 1
+      set wire [sta::Net_wire_capacitance [get_nets -of_objects $pin] $scene max]
+      if {$wire * 1e12 < $min_wire} continue
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads {*}[get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] == 0} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer \
+        -location [list [um $x] [um $y]] -buffer_name eco_wire -net_name eco_wire_net
+      puts [format "wire buffer %s after %s (%.1f fF of wire, %d loads, slack %.3f ns)" \
+        $buffer $name [expr {$wire * 1e15}] [llength $loads] [get_property $end slack]]
+      incr ::eco_wire_buffers
     }
   }
-  odb::delete_dbWireDecoder $decoder
-  return $nets
+  return $::eco_wire_buffers
 }
+set eco_wire_buffers 0
 
 # ============================================================================
 # Starting point
@@ -268,8 +275,7 @@ puts $report [format "%-14s %-6s %10s %10s %10s" stage corner "setup WNS" "setup
 report_slack $report before {slow typ fast}
 set arrivals_before [eco_clock_arrivals]
 
-# The clock nets are measured and the antenna report read before any edit.
-set detoured [eco_detoured_clock_nets 2.2 500.0]
+# The antenna report is read before any edit.
 set antenna_pins [eco_antenna_pins $report_dir/${input_stage}_antennas.rpt]
 
 lassign [eco_drop_diodes] diodes_dropped diode_nets
@@ -296,15 +302,17 @@ foreach corner {slow typ fast} {
 repair_design -slew_margin 20 -cap_margin 20
 eco_split_wide_nets 8 sg13g2_buf_4
 
-# The detoured clock nets change their delay once routed again, which the
-# repair cannot see (it keeps their extraction), so the margin is wider
-# than an ordinary round's 0.05 ns; the next round repairs on the new
-# extraction.
+# The margin is wider than an ordinary round's 0.05 ns: the route of eco-33
+# took 0.088 ns from the repaired figure of the worst path, on a net that
+# the round had not changed.
 set setup_margin 0.10
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 report_slack $report sized {slow}
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+set wire_buffers [eco_buffer_long_wires $setup_margin 0.08 sg13g2_buf_4]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+report_slack $report buffered {slow}
 
 set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
@@ -333,9 +341,6 @@ foreach name $diode_nets {
     dict set changed $name $net
   }
 }
-foreach net $detoured {
-  dict set changed [$net getName] $net
-}
 set changed [dict values $changed]
 set route_start [clock seconds]
 lassign [eco_route_changed $changed $report_dir $stage] taken_up violations
@@ -345,7 +350,7 @@ puts $report ""
 puts $report [format "%-28s %8d" "drivers resized for load" $overloaded]
 puts $report [format "%-28s %8d" "antenna pins read" [dict size $antenna_pins]]
 puts $report [format "%-28s %8d" "antenna buffers" $antenna_buffers]
-puts $report [format "%-28s %8d" "detoured clock nets" [llength $detoured]]
+puts $report [format "%-28s %8d" "long wires buffered" $wire_buffers]
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
