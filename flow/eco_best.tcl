@@ -22,7 +22,10 @@ set first [lindex $rounds 0]
 # A round scores the worst of its slow setup WNS and its hold WNS at the
 # three corners, all after its route. A later round can lose what an earlier
 # one gained (eco-17), so the highest score is kept, the earlier round on a
-# tie.
+# tie. A round whose antenna report still lists a pin over the ratio, or
+# whose route left violations, ranks below every round that leaves none,
+# since sign-off fails it on those whatever its slack (so-18: 9_eco kept
+# with two antenna nets).
 set best ""
 set lines {}
 foreach round [linsert $rounds 0 $input] {
@@ -39,11 +42,26 @@ foreach round [linsert $rounds 0 $input] {
     }
   }
   set score [expr {min($setup(slow), $hold(slow), $hold(typ), $hold(fast))}]
-  lappend lines [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f" $round \
-    $setup(slow) $hold(slow) $hold(typ) $hold(fast) $score]
-  if {$best eq "" || $score > $best_score} {
+
+  set antenna_path $build/reports/${round}_antennas.rpt
+  if {![file exists $antenna_path]} {
+    error "no antenna report $antenna_path"
+  }
+  set antenna_text [read [set channel [open $antenna_path]]]
+  close $channel
+  set antenna [regexp -all {\(VIOLATED\)} $antenna_text]
+  set violations 0
+  if {$round ne $input && ![regexp -line {^router violations +(\d+)$} $text -> violations]} {
+    error "no line 'router violations' in $path"
+  }
+  set clean [expr {$antenna == 0 && $violations == 0}]
+
+  lappend lines [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %8d %10d" $round \
+    $setup(slow) $hold(slow) $hold(typ) $hold(fast) $score $antenna $violations]
+  if {$best eq "" || $clean > $best_clean || ($clean == $best_clean && $score > $best_score)} {
     set best $round
     set best_score $score
+    set best_clean $clean
   }
 }
 
@@ -70,8 +88,8 @@ foreach suffix $suffixes source $sources {
 }
 
 set report [open $build/reports/$name.rpt w]
-puts $report [format "%-10s %10s %10s %10s %10s %10s" round "setup slow" "hold slow" \
-  "hold typ" "hold fast" score]
+puts $report [format "%-10s %10s %10s %10s %10s %10s %8s %10s" round "setup slow" "hold slow" \
+  "hold typ" "hold fast" score antenna "route drc"]
 puts $report [join $lines \n]
 puts $report ""
 puts $report "kept: $best"
