@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-18.
+``signoff run signoff/bdet.toml --record``, here from run so-19.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -137,4 +137,10 @@ close-1    draft    ECO probe     4, 91,966 logic    n/a       n/a       n/a    
 eco-33     73554ae  ECO close 1   8, 91,966 logic    -0.10     -0.10     0.03       0         0        n/a         route.rst
 clean-8    73554ae  make signoff  8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 close-2    draft    ECO probe     8, 91,966 logic    -0.07     -0.07     n/a        n/a       n/a      n/a         route.rst
+eco-34     555bd47  ECO close 1   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+eco-35     555bd47  ECO close 2   8, 91,966 logic    0.11      0.00      0.03       0         0        n/a         route.rst
+clean-9    a239be8  make signoff  8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+so-19      a239be8  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+handoff-3  a239be8  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-6    a239be8  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
