@@ -143,4 +143,6 @@ clean-9    a239be8  make signoff  8, 91,966 logic    0.10      0.00      0.03   
 so-19      a239be8  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 handoff-3  a239be8  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 integ-6    a239be8  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clk-3      draft    clock probe   4, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+rel-1      a239be8  release run   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
