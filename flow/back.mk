@@ -23,7 +23,10 @@ export ROUTE_CORES
 # detoured clock nets) are fixed by name, and the second closing round
 # repairs on the first one's extraction.
 ECO_ROUNDS = 7_eco 8_eco 9_eco 10_eco 11_eco
-ECO_LAST   = eco_best
+# The clock stage (flow/eco_clock.tcl) takes the latest core_clk sinks off
+# the detoured clock nets of the best round, and is the flow's last
+# database.
+ECO_LAST   = eco_clock
 
 KLAYOUT  = klayout -zz -r flow/gds.py
 RUN_TIME = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(REPORTS)/runtimes.txt
@@ -34,7 +37,7 @@ cts:   $(BUILD)/4_cts.odb
 grt:   $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-eco:   $(BUILD)/eco_best.odb $(BUILD)/eco_best.gds
+eco:   $(BUILD)/eco_clock.odb $(BUILD)/eco_clock.gds
 
 # ============================================================================
 # Clock tree and routing
@@ -133,3 +136,26 @@ $(BUILD)/eco_best.odb: $(STAMPS)/eco_best.hash
 $(BUILD)/eco_best.def $(BUILD)/eco_best.v $(BUILD)/eco_best.sdc: $(BUILD)/eco_best.odb
 
 $(eval $(call eco_gds,eco_best))
+
+# ============================================================================
+# Clock stage
+# ============================================================================
+
+ECO_BEST_SPEF = $(foreach corner,slow typ fast,$(BUILD)/eco_best_after_$(corner).spef)
+
+$(ECO_BEST_SPEF): $(BUILD)/eco_best.odb
+
+$(STAMPS)/eco_clock.hash: flow/eco_clock.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(FLOW_COMMON) \
+  $(BUILD)/eco_best.odb $(ECO_BEST_SPEF)
+
+$(BUILD)/eco_clock.odb: $(STAMPS)/eco_clock.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call RUN_TIME,eco_clock) \
+	  env ECO_INPUT=eco_best ECO_STAGE=eco_clock $(OPENROAD) flow/eco_clock.tcl > $(LOGS)/eco_clock.log 2>&1 \
+	  || (tail -30 $(LOGS)/eco_clock.log; exit 1)
+
+$(BUILD)/eco_clock.def $(BUILD)/eco_clock.v $(BUILD)/eco_clock.sdc: $(BUILD)/eco_clock.odb
+
+$(foreach corner,slow typ fast,$(BUILD)/eco_clock_after_$(corner).spef): $(BUILD)/eco_clock.odb
+
+$(eval $(call eco_gds,eco_clock))

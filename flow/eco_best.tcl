@@ -82,8 +82,12 @@ foreach suffix $suffixes {
   }
   lappend sources $source
 }
+# file copy keeps the source's date, which is older than the stage's stamp;
+# each copy takes the time of the copy, so make finds the stage current
+# (clean-9: a later make ran eco_best again).
 foreach suffix $suffixes source $sources {
   file copy -force $source $build/$name$suffix.tmp
+  file mtime $build/$name$suffix.tmp [clock seconds]
   file rename -force $build/$name$suffix.tmp $build/$name$suffix
 }
 

@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-odb=${1:-build/flow/eco_best.odb}
+odb=${1:-build/flow/eco_clock.odb}
 sdc=${SDC:-flow/bdet.sdc}
 limit=2.7
 work=build/own/clock_insertion

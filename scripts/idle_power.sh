@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-odb=${1:-build/flow/eco_best.odb}
+odb=${1:-build/flow/eco_clock.odb}
 if [ -z "${1:-}" ] && [ ! -f "$odb" ]; then
   odb=build/flow/3_place.odb
 fi

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 # Several corners in one session mix the generated clock's latencies, so
 # every corner has a session of its own.
 flow=${1:-build/flow}
-stage=${STAGE:-eco_best}
+stage=${STAGE:-eco_clock}
 work=${WORK:-build/integration}
 threads=${THREADS:-1}
 mkdir -p "$work"

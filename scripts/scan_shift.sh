@@ -8,8 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 odb=${1:-build/flow/3_place.odb}
-if [ -z "${1:-}" ] && [ -f build/flow/eco_best.odb ]; then
-  odb=build/flow/eco_best.odb
+if [ -z "${1:-}" ] && [ -f build/flow/eco_clock.odb ]; then
+  odb=build/flow/eco_clock.odb
 fi
 work=build/own/scan_shift
 mkdir -p "$work"

@@ -7,10 +7,11 @@ include = "signoff/bdet.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The ECO stage keeps its best round as eco_best, the flow's last database
-# (flow/back.mk). -D final=6_final judges the routed database before it.
+# The ECO stage keeps its best round as eco_best, and the clock stage on it
+# (eco_clock) is the flow's last database (flow/back.mk). -D final=6_final
+# judges the routed database before the rounds.
 [vars]
-final = "eco_best"
+final = "eco_clock"
 
 # The kit's main rules run on every sign-off run. Its extra rules ran as six
 # flat single-thread groups on the route-11b layout and five of them had not
