@@ -6,7 +6,7 @@ bdet integration notes
 ========
 
 bdet is delivered to the chip as one hard block on IHP SG13G2. It holds
-91,966 logic cells (so-19's size check, buffers and ties aside) and seven
+91,966 logic cells (so-20's size check, buffers and ties aside) and seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
 runs its core at 118 MHz (8.47 ns) and has three clocks, three resets, a
 sample port on the west edge, a packet port on the east edge, an AXI4-Lite
@@ -14,9 +14,9 @@ slave on the north edge and eight scan chains on the south edge. The ports and
 registers are specified in the interface document, and the function in the
 specification.
 
-The sign-off command passes on the block (run so-19, SIGNOFF PASS); two of
-the project's own checks are open (section 4.3 and the README). The
-figures below come from the final database of run clean-9 unless a table
+The sign-off command passes on the block (run so-20, SIGNOFF PASS), and the
+project's own checks pass except the east band's density (README). The
+figures below come from the final database of run clean-10 unless a table
 names another run. The runs are listed in the following table.
 
 =========  =======  ==============================================================
@@ -35,13 +35,17 @@ clean-9    a239be8  ``make signoff`` in the same clone: the two closing ECO
                     of 10_eco), its extraction at three corners, the views,
                     the sign-off run so-19 and the own checks (runs/route.rst,
                     section 49)
-integ-6    a239be8  scripts/integration_figures.sh on clean-9's eco_best.odb and
+clean-10   42237ac  ``make signoff`` in the same clone: the clock stage eco_clock
+                    (eco-36) on eco_best, the final database, the views, the
+                    sign-off run so-20 and the own checks (flow files as at
+                    0098a6b; runs/route.rst, section 49)
+integ-7    42237ac  scripts/integration_figures.sh on clean-10's eco_clock.odb and
                     its slow, typical and fast extraction, one corner a session,
                     one thread
-handoff-3  a239be8  ``make views-check`` in the same clone after clean-9
+handoff-4  42237ac  ``make views-check`` in the same clone after clean-10
 =========  =======  ==============================================================
 
-The misses that remain open on clean-9's final database are listed in the
+The misses that remain open on clean-10's final database are listed in the
 README and in signoff/pending, each with its figure; each can move the
 figures of this document. The figures are made again by running the
 script on a later database, which writes build/integration/figures.txt::
@@ -56,7 +60,7 @@ script on a later database, which writes build/integration/figures.txt::
 
 The block is a rectangle with its origin at the south-west corner of the
 die. Its outline and the SRAM placements are listed in the following table
-(run integ-6, coordinates in um).
+(run integ-7, coordinates in um).
 
 =============  ===========  ==============================  ================
 Object         Orientation  Lower left to upper right       Role
@@ -90,7 +94,7 @@ The block has 221 signal pins (104 inputs, 117 outputs) and the two supply
 pins of section 3. Every signal pin is a 0.72 x 0.20 um rectangle at the die
 edge, on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. The pins by edge are listed in the following table (run
-integ-6). Positions are the pin centres along the edge, in um from the
+integ-7). Positions are the pin centres along the edge, in um from the
 south-west corner.
 
 =====  ======  =====================================  ====  =====================
@@ -114,7 +118,7 @@ South  Metal4  test_mode                              1     x 1,294.08
 =====  ======  =====================================  ====  =====================
 
 The bits of a bus are not in index order along the edge, because the pin
-placer orders them by their connections inside. The PIN lines of integ-6's
+placer orders them by their connections inside. The PIN lines of integ-7's
 figures.txt give the edge, layer and position of every pin, and the hand-off
 includes a pin-order file (section 11). s_axi_wdata[31:24] and
 s_axi_wstrb[3] have no load inside the block, because no register has a
@@ -127,7 +131,7 @@ of it.
 
 Every output is driven by an sg13g2_buf_1, and every input that has a load
 enters one buffer or delay cell (sample_clk two). The cells behind the pins
-are listed in the following table (run integ-6, read from eco_best.v).
+are listed in the following table (run integ-7, read from eco_best.v).
 
 ========================  =====================================================
 Cell                      Pins
@@ -149,7 +153,7 @@ sg13g2_antennanp          diodes on scan_in[0] and scan_in[5] (two each),
 The block has one supply, VDD at 1.2 V with VSS, which feeds the standard
 cells and the SRAMs' VDD! and VDDARRAY! alike. Its supply pins are the
 vertical TopMetal1 straps of its grid, each running nearly the full height
-of the die. They are listed in the following table (run integ-6, x in um).
+of the die. They are listed in the following table (run integ-7, x in um).
 
 ===  =================================  ===========  ===================
 Net  Shapes                             Width        y
@@ -167,10 +171,10 @@ Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
 2.0 um wide every 75.6 um over the SRAMs, which cross the SRAMs' Metal4
 supply stripes, and the north and south sides of the core ring on Metal5.
 TopMetal2 holds no shape of the block, and signals are routed on Metal1 to
-Metal5 only (so-19 found no net above Metal5 and none above TopMetal1).
+Metal5 only (so-20 found no net above Metal5 and none above TopMetal1).
 The chip connects its TopMetal2 grid to the block with TopVia2 onto the
 TopMetal1 straps, anywhere along their length, and should reach every strap
-of both nets. so-19 computed the
+of both nets. so-20 computed the
 drop with ideal supplies on all 19 shapes of each net, so a chip grid that
 leaves straps unconnected gives a larger drop inside the block than the
 figure below.
@@ -182,7 +186,7 @@ The drops of the chip grid and of the block add, so the limit is shared.
 The block's share is the specification's limit of 3% per rail (36 mV at
 1.2 V), from its TopMetal1 pins to its cells. The chip's own grid, up to
 those pins, must fit in what the chip's limit leaves after that 3%. The
-block's figures are listed in the following table (run so-19, static
+block's figures are listed in the following table (run so-20, static
 analysis with ideal supplies at the pins).
 
 ====================  ===========================================
@@ -226,7 +230,7 @@ in the block's analysis and comes out of the slack of the crossing paths
 -------------------------
 
 The worst slack of the paths between core_clk and axi_clk is listed in the
-following table (run integ-6, func mode, in ns, uncertainty included).
+following table (run integ-7, func mode, in ns, uncertainty included).
 
 ===========================  ======  ======  ======
 Paths                        slow    typ     fast
@@ -252,7 +256,7 @@ balanced against the core_clk path to the block.
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-6, late rising arrival, func
+is listed in the following table (run integ-7, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -260,27 +264,27 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    12980   1.912     2.323  2.759   2.212
+core_clk    slow    12980   1.912     2.323  2.597   2.212
 axi_clk     slow    137     2.339     2.423  2.488   2.308
 sample_clk  slow    358     1.661     1.807  1.865   1.721
-core_clk    typ     12980   1.226     1.580  1.939   1.505
+core_clk    typ     12980   1.226     1.580  1.774   1.505
 axi_clk     typ     137     1.463     1.527  1.570   1.454
 sample_clk  typ     358     1.042     1.138  1.179   1.083
-core_clk    fast    12980   0.851     1.133  1.428   1.079
+core_clk    fast    12980   0.851     1.133  1.306   1.079
 axi_clk     fast    137     0.979     1.029  1.060   0.980
 sample_clk  fast    358     0.685     0.757  0.788   0.721
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. On clean-9's
-final database (eco_best, closing ECO round eco-34; integ-6), with every
-trunk net extracted, core_clk's latest sink reads 2.759 ns at the slow
-corner, over the specification's 2.7 ns limit, on the ECO round's own
-extraction; the own check clock-insertion reads 2.788 ns for the same
-12,980 sinks on so-19's extraction (signoff/pending). The 12 sinks over
-2.7 ns hang below one leaf-level net of the lane sequencer's gated tree
-(runs/route.rst, section 49). Earlier readings, listed in runs/README.rst,
+ports are clocked together with the block's mean register. On clean-10's
+final database (eco_clock; integ-7) core_clk's latest sink reads 2.597 ns
+at the slow corner on the stage's own extraction, and the own check
+clock-insertion reads 2.623 ns on so-20's extraction, within the
+specification's 2.7 ns. The clock stage took the two late leaves of the
+lane sequencer's gated tree off a detoured net (runs/route.rst, section
+49); before it, clean-9 read 2.759 ns (integ-6) and 2.788 ns (own check).
+Earlier readings, listed in runs/README.rst,
 were 2.784 ns on clean-7's (so-18's extraction), 2.503 ns on clean-5's
 final database (integ-3), whose extraction left three core_clk trunk nets
 open, and 2.612 ns on clean-4's
@@ -290,19 +294,19 @@ routed database before any ECO round (integ-2).
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-6, midway between
+an output are listed in the following table (run integ-7, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    84         2.010     2.469   2.212      0.256
+core_clk    slow    84         2.010     2.469   2.212      0.257
 axi_clk     slow    135        2.228     2.369   2.308      0.080
 sample_clk  slow    348        1.582     1.776   1.721      0.139
 core_clk    typ     84         1.298     1.686   1.505      0.207
 axi_clk     typ     135        1.393     1.495   1.454      0.061
-sample_clk  typ     348        0.993     1.123   1.083      0.091
+sample_clk  typ     348        0.992     1.123   1.083      0.091
 core_clk    fast    84         0.903     1.213   1.079      0.176
 axi_clk     fast    135        0.932     1.010   0.980      0.048
 sample_clk  fast    348        0.653     0.751   0.721      0.068
@@ -310,7 +314,7 @@ sample_clk  fast    348        0.653     0.751   0.721      0.068
 
 Every skew is within the bounds of sign-off's clocks check in func mode
 (0.5 ns for core_clk, 0.508 ns for axi_clk, 0.75 ns for sample_clk), which
-passed in so-19. The register farthest from the reference at the slow
+passed in so-20. The register farthest from the reference at the slow
 corner is u_slot_buffer.u_slot0.rdata[6] for core_clk,
 u_axi_regs.s_axi_bvalid for axi_clk and u_sample_fifo.storage[241] for
 sample_clk.
@@ -378,7 +382,7 @@ Every input is assumed to be driven by an sg13g2_buf_4, and every output to
 carry 10 fF. In the func mode sample_rst_n is also bounded to one core
 period (8.47 ns) into the block with its hold check cut, as the sample
 FIFO's crossings are, and scan_en and test_mode are held at 0 by case
-analysis. so-19 passed its check of these budgets against the
+analysis. so-20 passed its check of these budgets against the
 specification's (sdc PASS), and its worst setup and hold paths lie inside
 the block.
 
@@ -388,7 +392,7 @@ the block.
 The block has eight scan chains, each of one clock domain. Every flop is
 scanned except the first stage of each synchronizer, and the SRAM arrays are
 not in any chain. The chains are listed in the following table (lengths from
-clean-9's own check scan-shift on the final database, pins from integ-6).
+clean-10's own check scan-shift on the final database, pins from integ-7).
 
 =====  ==========  =====  ==========  ===========  ======
 Chain  Clock       Flops  Input       Output       x (um)
@@ -409,7 +413,7 @@ from one 25 MHz (40 ns) tester source, rising edges together. test_mode
 forces every clock gate open and bypasses the reset synchronizers.
 Functional operation takes scan_en = 0 and test_mode = 0. The constraints
 time two modes, func and shift, so capture cycles (scan_en = 0 with
-test_mode = 1) are not timed as a mode of their own. clean-9's scan-shift
+test_mode = 1) are not timed as a mode of their own. clean-10's scan-shift
 check shifted a pattern through all eight chains of the final database.
 
 8 SRAM test and delay pins
@@ -417,7 +421,7 @@ check shifted a pattern through all eight chains of the final database.
 
 The SRAMs' BIST port is not used, and the SRAMs have no test access of their
 own at the block's pins. Their tie-offs are listed in the following table
-(run integ-6, pins over all seven macros).
+(run integ-7, pins over all seven macros).
 
 ===============================================  =====  ============  ========
 Pins                                             Level  Cell          Count
@@ -453,7 +457,7 @@ A_BIST_EN                          50.4075                Metal3  3.2 (Metal2),
 A_DOUT[63:0]                       diffusion 0.988        Metal2
 =================================  =====================  ======  =================
 
-The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-19's antenna check
+The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-20's antenna check
 finds no net over its rule on the final database, the nets into the SRAMs
 included. The two standard-cell nets that so-18 found over the ratio of
 200 (net18004 and net18622) each end at a gate that the first closing
@@ -464,13 +468,13 @@ layout) showed two nets over a ratio of 200 then: 203.7 on a gate inside
 SLOT1 at (23.09, 480.33) um, 5.9 um from its pin edge, and 201.0 on a
 standard-cell gate at (1,321.38, 786.72) um. They are figures of the
 stricter reading on clean-2's database, not of sign-off, and that reading
-was not repeated on clean-9's.
+was not repeated on clean-10's.
 
 For the chip's own nets, every input pin ends on the gates of section 2.3
 (sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_2 0.2132 um2, sg13g2_buf_4
 0.3146 um2, sg13g2_buf_16 1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2
 of gate area on Metal1, from the kit's cell LEF), and every output is
-driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-9's LEF view
+driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-10's LEF view
 carries ANTENNAMODEL and ANTENNAGATEAREA or ANTENNADIFFAREA on its signal
 pins (225 statements), so a chip check that reads it sees the gates and
 drivers behind them.
@@ -484,10 +488,10 @@ estimates:
 - The sky130 reference is synthesized only and timed with ideal clocks, no
   wires and the typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 at
   every corner, because that SRAM has typical views only. Its setup slack at
-  12.5 ns in clean-9's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
+  12.5 ns in clean-10's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
   (tt_025C_1v80) and 2.314 ns (ff_n40C_1v95). Its packet output equalled
-  the IHP netlist's cycle for cycle on the workload (clean-9's ref-compare,
-  75 words), and all 24 bench runs passed on it (clean-9's sky130-bench).
+  the IHP netlist's cycle for cycle on the workload (clean-10's ref-compare,
+  75 words), and all 24 bench runs passed on it (clean-10's sky130-bench).
 - The IHP SRAM has slow, typical and fast views, but its fast view is
   characterized at -55 C and the cells' at -40 C. The fast corner pairs the
   two.
@@ -502,14 +506,14 @@ estimates:
 
 The hand-off views are built by ``make handoff`` from the flow's last
 database (eco_best), one Liberty view a corner in a session of its own.
-clean-9 built them in its ``make signoff``, and ``make views-check`` in the
-same clone (run handoff-3) read each one back; every read-back passed. The
+clean-10 built them in its ``make signoff``, and ``make views-check`` in the
+same clone (run handoff-4) read each one back; every read-back passed. The
 deliverables are listed below, in build/flow/views/.
 
 - bdet.gds: the block merged with the SRAMs' own layout. KLayout read it
   back with 218 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
   compared its 223 pins with the LEF's, and found Metal1 to Metal5 and
-  TopMetal1 obstructed. so-19's LVS found no macro that differs from its
+  TopMetal1 obstructed. so-20's LVS found no macro that differs from its
   own GDS.
 - bdet.lef: the outline of section 2.1, the 221 signal pins of section 2.2
   with their antenna values, the supply pins of section 3.1 on TopMetal1,

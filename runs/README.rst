@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-19.
+``signoff run signoff/bdet.toml --record``, here from run so-20.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -145,4 +145,9 @@ handoff-3  a239be8  hand-off      4, 91,966 logic    n/a       n/a       n/a    
 integ-6    a239be8  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 clk-3      draft    clock probe   4, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 rel-1      a239be8  release run   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+eco-36     42237ac  clock stage   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+clean-10   42237ac  make signoff  8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+so-20      42237ac  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+handoff-4  42237ac  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-7    42237ac  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
