@@ -17,8 +17,9 @@
 # - after the timing repair, a net on a path still under the setup margin
 #   whose wire is long gets a buffer beside its driver; repair_timing left
 #   so-18's worst path as it was, an sg13g2_nand2_2 (the largest size)
-#   driving 131 fF of wire from FRAG0's A_DOUT[59] to a gate 537 um away,
-#   and the route of eco-33 lengthened that wire to 152 fF (-0.103 ns).
+#   driving 131 fF of wire from FRAG0's A_DOUT[59] to a gate 537 um away;
+#   after the route of eco-33 the same 537 um of wire extracted at 152 fF
+#   (-0.103 ns).
 # Routing the two detoured clock nets again did not shorten them (eco-33:
 # 717.1 um and 1,637.2 um routed, as before), so the round no longer does.
 # The rest repeats flow/eco.tcl with a wider setup margin, which is kept

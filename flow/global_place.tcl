@@ -270,7 +270,71 @@ foreach {name roles side} {slot_read {SLOT0 SLOT1 SLOT2 SLOT3} east frag_read {F
 # A target of 0.42 spreads the logic over the core. At 0.50 the lanes, claim
 # queue and candidate table crowded the centre column's west half, and the
 # global route of that placement still overflowed after 30 iterations.
+#
+#
+#
+# The placer raises the target to the uniform density that the cells need
+# (GPL-0302, 0.58), so the target does not set the regions' shares. The
+# bands left global placement at 0.502 (west) and 0.511 (east), the centre
+# column at 0.426, and the placement repair's fanout buffers took the bands
+# to 0.548 and 0.552 against the floorplan's 0.55 (gp-1). Fixed filler cells
+# on band_blocked of each band's sites, spread evenly outside its fences,
+# hold that share of the bands from the global placer, which then moves the
+# cells that they displace to the centre column. Holding the east band alone
+# sent its cells west as well (west band 0.515, a draft of probe gp-3). The fillers are
+# removed after the placer, so legalization and every later stage see the
+# bands whole. A partial placement blockage would do the same, but the
+# placer counts its dummies in every fence region too and diverged
+# (GPL-0307, probe gp-2).
+set band_blocked 0.10
+set holder_master [[ord::get_db] findMaster sg13g2_fill_8]
+set holder_width  [$holder_master getWidth]
+set holder_pitch  [expr {int($holder_width / $band_blocked / $site) * $site}]
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach region_box [$region getBoundaries] {
+    lappend fence_boxes [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+  }
+}
+set holders {}
+foreach band {west_band east_band} {
+  lassign [dict get [floorplan_regions] $band] bx0 by0 bx1 by1
+  set band_holders 0
+  set row_index 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $by0 || [$row_box yMax] > $by1} continue
+    if {[$row_box xMax] <= $bx0 || [$row_box xMin] >= $bx1} continue
+    set offset [expr {($row_index % 2) * ($holder_pitch / 2 / $site) * $site}]
+    incr row_index
+    set first [expr {[$row_box xMin] + (max(0, $bx0 - [$row_box xMin]) / $site + 1) * $site + $offset}]
+    for {set x $first} {$x + $holder_width <= min($bx1, [$row_box xMax])} {incr x $holder_pitch} {
+      set inside_fence 0
+      foreach fence $fence_boxes {
+        lassign $fence fx0 fy0 fx1 fy1
+        if {$x + $holder_width > $fx0 && $x < $fx1 && [$row_box yMax] > $fy0 && [$row_box yMin] < $fy1} {
+          set inside_fence 1
+          break
+        }
+      }
+      if {$inside_fence} continue
+      set holder [odb::dbInst_create $block $holder_master ${band}_holder_[llength $holders]]
+      $holder setOrient [$row getOrient]
+      $holder setLocation $x [$row_box yMin]
+      $holder setPlacementStatus FIRM
+      lappend holders $holder
+      incr band_holders
+    }
+  }
+  puts [format "%-9s %5d filler cells hold %.0f um2 from the global placer" $band $band_holders \
+    [expr {$band_holders * [um $holder_width] * [um [$holder_master getHeight]]}]]
+}
+
 global_placement -density 0.42 -routability_driven
+
+foreach holder $holders {
+  odb::dbInst_destroy $holder
+}
 
 foreach inst [$block getInsts] {
   if {[string match *_mouth* [$inst getName]]} {

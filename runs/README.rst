@@ -150,4 +150,6 @@ clean-10   42237ac  make signoff  8, 91,966 logic    0.10      0.00      0.03   
 so-20      42237ac  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 handoff-4  42237ac  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 integ-7    42237ac  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+gp-2       draft    placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+gp-3       draft    placement     8, 91,966 logic    -1.33     -4.61     n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
