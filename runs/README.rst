@@ -152,4 +152,5 @@ handoff-4  42237ac  hand-off      4, 91,966 logic    n/a       n/a       n/a    
 integ-7    42237ac  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 gp-2       draft    placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 gp-3       draft    placement     8, 91,966 logic    -1.33     -4.61     n/a        n/a       n/a      n/a         route.rst
+rel-2      3666a3b  release run   6, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
