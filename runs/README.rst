@@ -111,7 +111,7 @@ clean-4    10abf13  make signoff  8, 91,966 logic    -0.96     -7.6      -0.17  
 eco-22     8a0c9cc  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 so-15p     10abf13  sign-off      3, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
 so-15      d572dcc  sign-off      8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
-integ-2    d572dcc  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-2    d572dcc  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 clean-5    7bd9079  make final    8, 91,966 logic    -0.96     -7.6      -0.17      0         0        n/a         route.rst
 eco-23     38a1259  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 eco-24     b904489  ECO round 1   8, 91,966 logic    -1.51     -12.3     -0.53      0         0        n/a         route.rst
@@ -120,20 +120,20 @@ eco-26     6ab81d9  ECO round 1   8, 91,966 logic    n/a       n/a       n/a    
 eco-27     6ad24ac  ECO round 1   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 eco-28     2b77d52  ECO round 1   8, 91,966 logic    -0.63     -0.92     -0.13      0         0        n/a         route.rst
 so-16      2b77d52  sign-off      8, 91,966 logic    -0.63     -0.92     -0.13      0         n/a      n/a         route.rst
-eco-29     2b77d52  ECO round 2   4, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
-integ-3    2b77d52  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+eco-29     2b77d52  ECO round 2   8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
+integ-3    2b77d52  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 trunk-1    draft    ECO route     8, 91,966 logic    n/a       n/a       n/a        0         0        n/a         route.rst
 eco-30     0772cd2  ECO round 1   8, 91,966 logic    -0.49     -0.74     -0.18      0         0        n/a         route.rst
 eco-31     0772cd2  ECO round 2   8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
 clean-6    0772cd2  make signoff  8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
 so-17      0772cd2  sign-off      8, 91,966 logic    -0.38     -0.38     0.03       0         0        n/a         route.rst
 eco-32     0772cd2  ECO round 3   8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
-cap-1      draft    ECO repair    2, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+cap-1      draft    ECO repair    8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 clean-7    9ef9bad  make signoff  8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
 so-18      9ef9bad  sign-off      8, 91,966 logic    -0.02     -0.03     0.00       0         0        n/a         route.rst
 handoff-2  9ef9bad  hand-off      8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
-integ-5    9ef9bad  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
-close-1    draft    ECO probe     4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-5    9ef9bad  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+close-1    draft    ECO probe     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 eco-33     73554ae  ECO close 1   8, 91,966 logic    -0.10     -0.10     0.03       0         0        n/a         route.rst
 clean-8    73554ae  make signoff  8, 91,966 logic    n/a       n/a       n/a        0         stopped  n/a         route.rst
 close-2    draft    ECO probe     8, 91,966 logic    -0.07     -0.07     n/a        n/a       n/a      n/a         route.rst
@@ -141,16 +141,16 @@ eco-34     555bd47  ECO close 1   8, 91,966 logic    0.10      0.00      0.03   
 eco-35     555bd47  ECO close 2   8, 91,966 logic    0.11      0.00      0.03       0         0        n/a         route.rst
 clean-9    a239be8  make signoff  8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 so-19      a239be8  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
-handoff-3  a239be8  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
-integ-6    a239be8  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
-clk-3      draft    clock probe   4, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+handoff-3  a239be8  hand-off      8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-6    a239be8  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clk-3      draft    clock probe   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 rel-1      a239be8  release run   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 eco-36     42237ac  clock stage   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 clean-10   42237ac  make signoff  8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 so-20      42237ac  sign-off      8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
-handoff-4  42237ac  hand-off      4, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
-integ-7    42237ac  integration   1, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+handoff-4  42237ac  hand-off      8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+integ-7    42237ac  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 gp-2       draft    placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 gp-3       draft    placement     8, 91,966 logic    -1.33     -4.61     n/a        n/a       n/a      n/a         route.rst
-rel-2      3666a3b  release run   6, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+rel-2      3666a3b  release run   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
