@@ -153,4 +153,5 @@ integ-7    42237ac  integration   8, 91,966 logic    n/a       n/a       n/a    
 gp-2       draft    placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 gp-3       draft    placement     8, 91,966 logic    -1.33     -4.61     n/a        n/a       n/a      n/a         route.rst
 rel-2      3666a3b  release run   8, 91,966 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+det-1      e0675c3  placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
