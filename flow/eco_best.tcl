@@ -21,8 +21,11 @@ set first [lindex $rounds 0]
 
 # A round scores the worst of its slow setup WNS and its hold WNS at the
 # three corners, all after its route. A later round can lose what an earlier
-# one gained (eco-17), so the highest score is kept, the earlier round on a
-# tie. A round whose antenna report still lists a pin over the ratio, or
+# one gained (eco-17), so the highest score is kept. On a tie the round with
+# the larger slow setup WNS is kept, and of those the earlier: the score is
+# most often the fast hold WNS, which the rounds leave alike, and clean-11
+# kept 9_eco (+0.053 ns setup) over 11_eco (+0.096 ns), both at +0.032 ns
+# hold. A round whose antenna report still lists a pin over the ratio, or
 # whose route left violations, ranks below every round that leaves none,
 # since sign-off fails it on those whatever its slack (so-18: 9_eco kept
 # with two antenna nets).
@@ -58,10 +61,13 @@ foreach round [linsert $rounds 0 $input] {
 
   lappend lines [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %8d %10d" $round \
     $setup(slow) $hold(slow) $hold(typ) $hold(fast) $score $antenna $violations]
-  if {$best eq "" || $clean > $best_clean || ($clean == $best_clean && $score > $best_score)} {
+  if {$best eq "" || $clean > $best_clean ||
+      ($clean == $best_clean && $score > $best_score) ||
+      ($clean == $best_clean && $score == $best_score && $setup(slow) > $best_setup)} {
     set best $round
     set best_score $score
     set best_clean $clean
+    set best_setup $setup(slow)
   }
 }
 
