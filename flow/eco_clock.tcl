@@ -20,6 +20,21 @@
 # 500 um), the loads on the late sinks' paths get one buffer at their
 # centre, and the other loads stay on the net. Everything else keeps its
 # wires; the new and changed nets are routed as in a round.
+#
+# Two more classes are fixed here, both found by clean-11 (runs/route.rst
+# section 51), whose sign-off run failed the clock slew at one sink and
+# whose own check read axi_clk's latest sink at 2.980 ns:
+# - a delay cell in a clock tree whose output slew at the typical corner is
+#   over the clock slew limit gets an sg13g2_buf_16 beside it that drives
+#   its loads. The tree stage put axi_clk's delay cell at the port and the
+#   tree's first buffer 440 um south of it; on the extraction the delay
+#   cell drove 189 fF at a 1.19 ns slew and took 1.42 ns (slow corner);
+# - a register clock pin whose typical slew is over 90% of the limit is
+#   taken off its net by an sg13g2_buf_8 halfway between the net's driver
+#   and the slow pins: _367582_ sat 750 um from the rest of its leaf net
+#   (218.5 ps against 150 ps at the typical corner).
+# Both move clock arrivals, so hold is repaired afterwards with the rounds'
+# margin, on the extraction with placement estimates for the changed nets.
 
 source flow/common.tcl
 source flow/eco_lib.tcl
@@ -32,6 +47,11 @@ set start [clock seconds]
 # the specification's insertion limit (ns) and the margin under it
 set insertion_limit  2.7
 set insertion_margin 0.05
+
+# the clock slew limit of the sign-off configuration (ns), judged at the
+# typical corner, and the share of it at which a sink is taken off its net
+set clock_slew_limit 0.150
+set sink_slew_share  0.9
 
 # latest rise arrival over every register and macro clock pin of core_clk,
 # its pin, and the pins later than the threshold
@@ -189,6 +209,151 @@ proc eco_split_branches {branches} {
   return $added
 }
 
+
+# worse of the rise and fall slew (ns) at a pin at one corner
+proc eco_corner_slew {pin corner} {
+  set scenes [list [sta::find_scene $corner]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {![string is double -strict $slew]} {
+        error "no $corner slew at [get_full_name $pin]: '$slew'"
+      }
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco_find_iterm {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$iterm eq "NULL"} {
+    error "pin $name not found in the database"
+  }
+  return $iterm
+}
+
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# register and macro clock pins over the slew threshold at the typical
+# corner: their count, the worst slew and its pin
+proc eco_slow_sinks {threshold} {
+  set slow {}
+  set worst 0.0
+  set where ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [eco_corner_slew $pin typ]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+    if {$slew > $threshold} {
+      lappend slow [get_full_name $pin]
+    }
+  }
+  return [list $slow $worst $where]
+}
+
+# Each clock net with slow sinks is sized first: a buffer under
+# sg13g2_buf_16 that drives it becomes an sg13g2_buf_16, which takes delay
+# off its sinks. Where the driver is already the largest buffer, the slow
+# sinks get one sg13g2_buf_8 halfway between it and their centre; that
+# buffer adds delay, and on a core_clk stub net it took the sink to 2.701
+# ns (probe clk-4), so it is the second choice. Trunk (non-default-rule)
+# and port nets are left. Returns the cells resized and the buffers added.
+proc eco_split_slow_sinks {pins} {
+  set groups {}
+  foreach name $pins {
+    set iterm [eco_find_iterm $name]
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0 || [$net getNonDefaultRule] ne "NULL"} {
+      puts "WARNING: slow clock sink $name is on a port or trunk net; left"
+      continue
+    }
+    dict lappend groups [$net getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  dict for {net_name iterms} $groups {
+    set driver [eco_net_driver [$block findNet $net_name]]
+    if {$driver eq ""} {
+      error "clock net $net_name has no driver"
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[$driver_inst getMaster] getName]]} {
+      replace_cell [$driver_inst getName] sg13g2_buf_16
+      puts "clock slew: driver [$driver_inst getName] of $net_name resized to sg13g2_buf_16"
+      incr resized
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set sta_pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend sta_pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $iterms]
+    set x [expr {($driver_x + $sum_x / $count) / 2}]
+    set y [expr {($driver_y + $sum_y / $count) / 2}]
+    insert_buffer -net $net_name -load_pins $sta_pins -buffer_cell sg13g2_buf_8 \
+      -location [list [um $x] [um $y]] -buffer_name clkbuf_eco_slew -net_name clknet_eco_slew
+    puts "clock slew: $count sinks of $net_name taken off at ([um $x], [um $y])"
+    incr added
+  }
+  return [list $resized $added]
+}
+
+# Every delay cell that drives a clock buffer and whose typical output slew
+# is over the limit gets an sg13g2_buf_16 beside it for all its loads.
+# Returns the buffers added.
+proc eco_drive_delay_cells {limit} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set clock_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load_inst [$iterm getInst]
+      lappend loads {*}[get_pins [$load_inst getName]/[[$iterm getMTerm] getName]]
+      if {[string match clkbuf_* [$load_inst getName]]} {
+        incr clock_loads
+      }
+    }
+    if {$clock_loads == 0} continue
+    set slew [eco_corner_slew [get_pins [$inst getName]/X] typ]
+    if {$slew <= $limit} continue
+    lassign [$output getAvgXY] found x y
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+      -location [list [um $x] [um $y]] -buffer_name clkbuf_eco_delay -net_name clknet_eco_delay
+    puts [format "clock delay cell %s: %.3f ns typical slew, buffered" [$inst getName] $slew]
+    incr added
+  }
+  return $added
+}
+
 # ============================================================================
 # Starting point
 # ============================================================================
@@ -206,6 +371,11 @@ report_slack $report before {slow typ fast}
 lassign [eco_late_sinks [expr {$insertion_limit - $insertion_margin}]] latest where late
 puts $report [format "%-28s %8.3f ns at %s" "latest core_clk sink before" $latest $where]
 puts $report [format "%-28s %8d" "sinks over the margin" [llength $late]]
+set sink_threshold [expr {$clock_slew_limit * $sink_slew_share}]
+lassign [eco_slow_sinks $sink_threshold] slow_sinks worst_slew worst_slew_pin
+puts $report [format "%-28s %8.1f ps at %s" "worst sink slew (typ) before" \
+  [expr {1000 * $worst_slew}] $worst_slew_pin]
+puts $report [format "%-28s %8d" "sinks over the slew margin" [llength $slow_sinks]]
 set arrivals_before [eco_clock_arrivals]
 
 set branches [eco_detoured_branches $late 2.2 500.0]
@@ -214,7 +384,19 @@ remove_fillers
 set placed [eco_placement]
 set connections [eco_net_connections]
 eco_route_start
+
+# Changed nets get placement estimates, the rest keep the extraction, as in
+# a round (flow/eco.tcl).
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner ${extraction}_$corner.spef
+}
 set splits [eco_split_branches $branches]
+set delay_drivers [eco_drive_delay_cells $clock_slew_limit]
+lassign [eco_split_slow_sinks $slow_sinks] slew_resized slew_splits
+report_slack $report clock {slow typ fast}
+repair_timing -hold -hold_margin 0.03
+report_slack $report repaired {slow typ fast}
 
 set held [eco_lock_unchanged $placed]
 detailed_placement
@@ -235,7 +417,11 @@ set route_seconds [expr {[clock seconds] - $route_start}]
 puts $report ""
 puts $report [format "%-28s %8d" "detoured branches" [dict size $branches]]
 puts $report [format "%-28s %8d" "clock buffers added" $splits]
+puts $report [format "%-28s %8d" "delay cells buffered" $delay_drivers]
+puts $report [format "%-28s %8d" "slow sink drivers resized" $slew_resized]
+puts $report [format "%-28s %8d" "slow sink buffers" $slew_splits]
 puts $report [format "%-28s %8d" "cells added" $added]
+puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
 puts $report [format "%-28s %8d" "nets changed" [llength $changed]]
 puts $report [format "%-28s %8d" "kept wires taken up" $taken_up]
@@ -252,6 +438,10 @@ report_slack $report after {slow typ fast}
 lassign [eco_late_sinks [expr {$insertion_limit - $insertion_margin}]] latest where late
 puts $report [format "%-28s %8.3f ns at %s" "latest core_clk sink after" $latest $where]
 puts $report [format "%-28s %8d" "sinks over the margin" [llength $late]]
+lassign [eco_slow_sinks $sink_threshold] slow_sinks worst_slew worst_slew_pin
+puts $report [format "%-28s %8.1f ps at %s" "worst sink slew (typ) after" \
+  [expr {1000 * $worst_slew}] $worst_slew_pin]
+puts $report [format "%-28s %8d" "sinks over the slew margin" [llength $slow_sinks]]
 
 lassign [eco_arrival_change $arrivals_before [eco_clock_arrivals]] change pin compared
 puts $report ""
