@@ -14,10 +14,17 @@ slave on the north edge and eight scan chains on the south edge. The ports and
 registers are specified in the interface document, and the function in the
 specification.
 
-The sign-off command passes on the block (run so-20, SIGNOFF PASS), and the
-project's own checks pass except the east band's density (README). The
-figures below come from the final database of run clean-10 unless a table
-names another run. The runs are listed in the following table.
+The figures below come from the final database of run clean-10 (commit
+42237ac), on which the sign-off command passed (run so-20, SIGNOFF PASS)
+and the own checks passed except the east band's density, unless a table
+names another run. They are not the current flow's: from e0675c3 the
+global placement holds a share of both bands, and the full build of that
+flow (clean-11, runs/route.rst section 51) gave another placement and
+clock tree, whose sign-off run so-21 failed the clock slew at one pin and
+whose axi_clk reaches its registers later (2.795 ns mean, 2.980 ns latest
+at the slow corner in integ-8, against 2.423 and 2.488 ns below). These
+notes were not rewritten from clean-11. The runs are listed in the
+following table.
 
 =========  =======  ==============================================================
 Run        Commit   What it made
