@@ -21,9 +21,11 @@ names another run. They are not the current flow's: from e0675c3 the
 global placement holds a share of both bands, and the full build of that
 flow (clean-11, runs/route.rst section 51) gave another placement and
 clock tree, whose sign-off run so-21 failed the clock slew at one pin and
-whose axi_clk reaches its registers later (2.795 ns mean, 2.980 ns latest
-at the slow corner in integ-8, against 2.423 and 2.488 ns below). These
-notes were not rewritten from clean-11. The runs are listed in the
+whose axi_clk reached its registers later (2.795 ns mean, 2.980 ns latest
+at the slow corner in integ-8, against 2.423 and 2.488 ns below). The
+clock stage of dcc9443 fixed both (clean-12: so-22 SIGNOFF PASS, axi_clk
+2.317 ns latest in the own check clock-insertion, port skew 0.309 ns).
+These notes were not rewritten from clean-11 or clean-12. The runs are listed in the
 following table.
 
 =========  =======  ==============================================================

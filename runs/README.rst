@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-21.
+``signoff run signoff/bdet.toml --record``, here from run so-22.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -160,5 +160,6 @@ so-21      d49a1e4  sign-off      8, 91,966 logic    0.10      0.00      0.03   
 integ-8    d49a1e4  integration   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 handoff-5  d49a1e4  hand-off      8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 clk-4      draft    clock probe   8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
-clean-12   dcc9443  make signoff  8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clean-12   dcc9443  make signoff  8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
+so-22      dcc9443  sign-off      8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
