@@ -33,8 +33,15 @@
 #   taken off its net by an sg13g2_buf_8 halfway between the net's driver
 #   and the slow pins: _367582_ sat 750 um from the rest of its leaf net
 #   (218.5 ps against 150 ps at the typical corner).
-# Both move clock arrivals, so hold is repaired afterwards with the rounds'
-# margin, on the extraction with placement estimates for the changed nets.
+# A third class sets the idle power. The tree stage sizes every buffer of
+# the tree as sg13g2_buf_16, also the leaves of the registers that no clock
+# gate stops, which run in idle and mostly drive 10 to 50 fF. On clean-13's
+# tree, 41 such leaves gave 0.6 mW of the idle run's 4.7 mW (probe idle-1,
+# runs/route.rst section 52). Each such leaf is sized to the smallest
+# buffer that drives its load within the limit below.
+# All three classes move clock arrivals, so hold is repaired afterwards with
+# the rounds' margin, on the extraction with placement estimates for the
+# changed nets.
 
 source flow/common.tcl
 source flow/eco_lib.tcl
@@ -52,6 +59,10 @@ set insertion_margin 0.05
 # typical corner, and the share of it at which a sink is taken off its net
 set clock_slew_limit 0.150
 set sink_slew_share  0.9
+
+# load limits (fF, typical corner) of the idle leaves' buffers, which keep
+# their sinks' slew under half the clock slew limit
+set idle_leaf_limits {sg13g2_buf_4 60 sg13g2_buf_8 120}
 
 # latest rise arrival over every register and macro clock pin of core_clk,
 # its pin, and the pins later than the threshold
@@ -354,6 +365,67 @@ proc eco_drive_delay_cells {limit} {
   return $added
 }
 
+# true where a clock gate lies between the clock input pin and the clock's
+# port, walking back through buffers and delay cells
+proc eco_behind_gate {iterm} {
+  for {set level 0} {$level < 40} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver [eco_net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match sg13g2_*gcp_* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  error "clock path from [[$iterm getInst] getName] longer than 40 cells"
+}
+
+# Leaf buffers of the clock trees that no gate stops, sized down to the
+# first buffer of the list whose load limit (fF, typical corner) holds their
+# net. Leaves of the slow sinks stay as the slew fix left them. Returns
+# {name from to load} of every sized leaf.
+proc eco_size_idle_leaves {limits slow_sinks} {
+  set scene [sta::find_scene typ]
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_buf_16" && $master ne "sg13g2_buf_8"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock] || [regexp {^sg13g2_(buf|dly|inv|[a-z]*gcp)} [$load_master getName]]} {
+        set leaf 0
+      }
+      if {[lsearch -exact [string map {\\ ""} $slow_sinks] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] >= 0} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [eco_behind_gate [$inst findITerm A]]} continue
+    set load [expr {1e15 * [sta::Net_capacitance [get_nets -of_objects [get_pins [$inst getName]/X]] $scene max]}]
+    foreach {size limit} $limits {
+      if {$load > $limit} continue
+      if {$size ne $master} {
+        replace_cell [$inst getName] $size
+        lappend sized [list [$inst getName] $master $size $load]
+      }
+      break
+    }
+  }
+  return $sized
+}
+
 # ============================================================================
 # Starting point
 # ============================================================================
@@ -394,6 +466,10 @@ foreach corner {slow typ fast} {
 set splits [eco_split_branches $branches]
 set delay_drivers [eco_drive_delay_cells $clock_slew_limit]
 lassign [eco_split_slow_sinks $slow_sinks] slew_resized slew_splits
+set idle_leaves [eco_size_idle_leaves $idle_leaf_limits $slow_sinks]
+foreach leaf $idle_leaves {
+  puts [format "idle clock leaf %s: %s to %s, %.1f fF" {*}$leaf]
+}
 report_slack $report clock {slow typ fast}
 repair_timing -hold -hold_margin 0.03
 report_slack $report repaired {slow typ fast}
@@ -420,6 +496,7 @@ puts $report [format "%-28s %8d" "clock buffers added" $splits]
 puts $report [format "%-28s %8d" "delay cells buffered" $delay_drivers]
 puts $report [format "%-28s %8d" "slow sink drivers resized" $slew_resized]
 puts $report [format "%-28s %8d" "slow sink buffers" $slew_splits]
+puts $report [format "%-28s %8d" "idle clock leaves sized" [llength $idle_leaves]]
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
