@@ -87,14 +87,18 @@ foreach corner {slow typ fast} {
 repair_design -slew_margin 20 -cap_margin 20
 eco_split_wide_nets 8 sg13g2_buf_4
 
-# Sizing and pin swaps first, then buffers only on the paths that sizing
-# left failing. Only the rerouted nets can move from the extraction, so the
-# setup margin is small.
+# Sizing first, then buffers only on the paths that sizing left failing.
+# Only the rerouted nets can move from the extraction, so the setup margin
+# is small. Pin swaps stay off. A swapped net gets a placement estimate
+# lighter than its extraction, and two repairs swapped the same three pins
+# there and back, so the round read the worst path as met and the route
+# gave it back unchanged (clean-13, 10_eco and 11_eco, -0.286 ns; probe
+# swap-1 without swaps: -0.049 ns).
 set setup_margin 0.05
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 report_slack $report sized {slow}
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -skip_buffer_removal
 
 # Hold at every loaded corner, with the margin that left no hold miss at
 # sign-off on this kit.

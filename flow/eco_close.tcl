@@ -306,13 +306,14 @@ eco_split_wide_nets 8 sg13g2_buf_4
 # The margin is wider than an ordinary round's 0.05 ns: the route of eco-33
 # took 0.088 ns from the repaired figure of the worst path, on a net that
 # the round had not changed.
+# Pin swaps stay off, as in flow/eco.tcl.
 set setup_margin 0.10
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 report_slack $report sized {slow}
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -skip_buffer_removal
 set wire_buffers [eco_buffer_long_wires $setup_margin 0.08 sg13g2_buf_4]
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -skip_buffer_removal
 report_slack $report buffered {slow}
 
 set hold_margin 0.03
