@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-22.
+``signoff run signoff/bdet.toml --record``, here from run so-23.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -162,4 +162,9 @@ handoff-5  d49a1e4  hand-off      8, 91,966 logic    n/a       n/a       n/a    
 clk-4      draft    clock probe   8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
 clean-12   dcc9443  make signoff  8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
 so-22      dcc9443  sign-off      8, 91,966 logic    0.08      0.00      0.03       0         0        n/a         route.rst
+idle-1     b7a01c5  idle power    8, 91,966 logic    -0.68     -7.29     -0.05      n/a       n/a      n/a         route.rst
+idle-2     c32bbab  clock stage   8, 91,966 logic    -0.20     -0.42     0.02       n/a       0        n/a         route.rst
+clean-13   c32bbab  make signoff  8, 91,966 logic    -0.15     -0.15     0.03       0         0        n/a         route.rst
+so-23      c32bbab  sign-off      8, 91,966 logic    -0.15     -0.15     0.03       0         0        n/a         route.rst
+swap-1     draft    ECO close     8, 91,966 logic    -0.05     -0.05     0.02       n/a       0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
