@@ -167,4 +167,5 @@ idle-2     c32bbab  clock stage   8, 91,966 logic    -0.20     -0.42     0.02   
 clean-13   c32bbab  make signoff  8, 91,966 logic    -0.15     -0.15     0.03       0         0        n/a         route.rst
 so-23      c32bbab  sign-off      8, 91,966 logic    -0.15     -0.15     0.03       0         0        n/a         route.rst
 swap-1     draft    ECO close     8, 91,966 logic    -0.05     -0.05     0.02       n/a       0        n/a         route.rst
+swap-2     13ef9b8  ECO close     8, 91,966 logic    0.11      0.00      0.02       n/a       0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
