@@ -69,14 +69,18 @@ $(BUILD)/1_synth.odb: $(STAMPS)/1_synth.hash
 # OpenROAD stages
 # ============================================================================
 
-# stage name, script, input database
+# A stage given a thread count runs its whole session on that many threads.
+OPENROAD_THREADS = env NUM_CORES=$(1) $(NO_ASLR) openroad -no_init -exit -threads $(1)
+
+# stage name, script, input database, threads (default NUM_CORES)
 define stage
 $(STAMPS)/$(1).hash: flow/$(2).tcl $(FLOW_COMMON) $(BUILD)/$(3)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "$(1) %e s" -a -o $(REPORTS)/runtimes.txt \
-	  $(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	  $(if $(4),$(call OPENROAD_THREADS,$(4)),$(OPENROAD)) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,1_synth.odb))
@@ -84,7 +88,11 @@ $(eval $(call stage,2_2_macros,macro_place,2_1_floorplan.odb))
 $(eval $(call stage,2_3_pins,pin_place,2_2_macros.odb))
 $(eval $(call stage,2_4_scan_swap,scan_swap,2_3_pins.odb))
 $(eval $(call stage,2_5_pdn,pdn,2_4_scan_swap.odb))
-$(eval $(call stage,3_1_global_place,global_place,2_5_pdn.odb))
+# The global placer's result depends on where its data lie in memory. With
+# address-space randomisation off, two sessions at one thread gave the same
+# database, and two with the placer alone on one thread and the session on 8
+# gave two placements (probe det-3, runs/route.rst section 54).
+$(eval $(call stage,3_1_global_place,global_place,2_5_pdn.odb,1))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_global_place.odb))
 $(eval $(call stage,3_place,detail_place,3_2_scan_stitch.odb))
 

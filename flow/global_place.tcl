@@ -330,16 +330,7 @@ foreach band {west_band east_band} {
     [expr {$band_holders * [um $holder_width] * [um [$holder_master getHeight]]}]]
 }
 
-# The global placer runs on one thread: at 8 threads two runs on the same
-# input placed almost every instance apart (run det-1, the run records'
-# route notes, section 50). One thread alone is not enough: three runs at
-# one thread gave three placements, and clean-14's differed from clean-13's
-# from the first iteration; with address-space randomisation off as well
-# (the Makefile's setarch -R) two runs gave the same database (probe det-2,
-# section 53). One thread takes about 72 s against 53 s.
-set_thread_count 1
 global_placement -density 0.42 -routability_driven
-set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 foreach holder $holders {
   odb::dbInst_destroy $holder
