@@ -53,15 +53,18 @@ of each slot.
 
 A word is transferred on a rising edge of core_clk with pkt_valid and
 pkt_ready both high. pkt_data, pkt_first and pkt_last are stable while
-pkt_valid is high and pkt_ready is low, and hold the last word sent while
-pkt_valid is low. A packet is 25 words, a header with
+pkt_valid is high and pkt_ready is low, and hold the last word sent since
+the last core reset while pkt_valid is low. A core reset clears them to 0.
+A packet is 25 words, a header with
 pkt_first and 24 payload words, the last with pkt_last. pkt_valid is low while
 the core is in reset, and a packet cut short by a core reset is followed by a
 header word with pkt_first.
 
-The decoder reads, rebuilds and sends the payload one word at a time, so a
-packet leaves at one word every 6 to 9 core cycles with pkt_ready high. A
-consumer must not rely on words in consecutive cycles.
+The decoder reads, rebuilds and sends the payload one word at a time. With
+pkt_ready high a word leaves every 4 core cycles, every 7 for the words of a
+rebuilt fragment, and one cycle later when the decoder's read meets a
+demodulator write, so 4 to 8 cycles in all. A consumer must not rely on
+words in consecutive cycles.
 
 2 Registers
 ===========
@@ -104,6 +107,10 @@ Address  Name                Access  Reset          Fields
 =======  ==================  ======  =============  ========================================================
 
 STATUS reads 0 while all three domains run.
+
+CAND_STATUS of a candidate that is not active reads the fields that a
+candidate write left: fragment and packet parity 0, and the best sum and
+hypothesis of the last test until the new burst's first test.
 
 3 Where requests meet
 =====================

@@ -246,7 +246,8 @@ pending one erases the pending one's fragment and takes its place, and any
 other claim is erased at once. At the last claim of the slot the pending
 claim is erased when the difference to the second strength is MARGIN or less.
 A stale claim is no claimant, and a claim whose candidate is written while it
-is under test or pending sets no flag.
+is under test or pending sets no flag. A slot left with one claimant erases
+nothing.
 
 3.10 Demodulation
 -----------------
