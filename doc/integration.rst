@@ -340,7 +340,7 @@ listed in the following table.
 Pin           Clock       Assertion and release              Effect of this reset alone
 ============  ==========  =================================  ======================================
 core_rst_n    core_clk    both on a core_clk edge, through   every core unit emptied and every
-                          a two-stage synchronizer           candidate stopped, counters cleared,
+                          a six-stage synchronizer           candidate stopped, counters cleared,
                                                              sample FIFO flushed with smp_ready
                                                              low, pkt_valid low and a packet in
                                                              flight cut short, no AXI request
@@ -353,14 +353,42 @@ sample_rst_n  sample_clk  asserted asynchronously, released  sample FIFO flushed
 ============  ==========  =================================  ======================================
 
 core_rst_n and axi_rst_n are sampled on their clock, which must therefore
-run while the reset is low. The domain enters reset on the second rising
-edge that samples the pin low, and leaves it on the second rising edge that
-samples it high. A packet cut short by a core reset is followed by a
-header word with pkt_first, so the consumer can discard it. STATUS bit 0
-reads 1 while the core is in reset and bit 1 while the sample domain is.
-The specification's section on resets of one domain lists the effect on
-each unit. In the shift mode (test_mode = 1) the synchronizers are
-bypassed, and each reset pin resets its domain's flops directly.
+run while the reset is low. The core enters reset on the sixth rising
+core_clk edge that samples core_rst_n low and leaves it on the sixth that
+samples it high. The AXI slave enters and leaves reset on the second axi_clk
+edge that samples axi_rst_n low or high. A packet cut short by a core reset
+is followed by a header word with pkt_first, so the consumer can discard it.
+STATUS bit 0 reads 1 while the core is in reset and bit 1 while the sample
+domain is.
+
+The AXI port takes no request while the core is in reset. Its ready outputs
+stop rising at least four core cycles before the core enters reset, so that a
+transfer already readied completes, and any read of a core register is
+captured, before the core's registers clear. The edges at the AXI port are
+listed in the following table, in core_clk edges from the first that samples
+core_rst_n low (c1) or high (r1). The first of two edges holds when c1 or r1
+is also an axi_clk edge.
+
+=======================================  ==========
+Event at the AXI port                    Edge
+=======================================  ==========
+last ready output raised                 c1 or c2
+last request accepted                    c3 or c4
+core enters reset                        c6
+core leaves reset                        r6
+first ready output raised                r7 or r8
+first request accepted                   r9 or r10
+=======================================  ==========
+
+A request that is not readied by c1 or c2, one offered in the first cycle
+after release included, is held until r9 or r10. The AXI outputs and the packet port's
+outputs reach their reset values through the clears of their registers,
+shortly after the edge on which their domain enters reset. The AXI master
+must be in reset while axi_rst_n is low, as the AXI protocol requires, and
+must not rely on these outputs in that cycle. The specification's section on
+resets of one domain lists the effect on each unit. In the shift mode
+(test_mode = 1) the synchronizers are bypassed, and each reset pin resets its
+domain's flops directly.
 
 6 Port budgets
 ==============

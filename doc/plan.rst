@@ -67,7 +67,7 @@ described in the following table.
 Pin            Domain      Assertion, release            Takes effect on
 =============  ==========  ============================  =========================================
 core_rst_n     core_clk    on a core_clk edge, through   every core register, the read side of the
-                           a two-stage reset             sample FIFO
+                           a six-stage reset             sample FIFO
                            synchronizer
 axi_rst_n      axi_clk     on an axi_clk edge, through   the AXI slave and its registers
                            a two-stage reset
@@ -76,6 +76,29 @@ sample_rst_n   sample_clk  asynchronous assertion,       the write side of the s
                            release through a two-stage   also sent to the read side, which flushes
                            reset synchronizer            (section 7)
 =============  ==========  ============================  =========================================
+
+The core enters reset on the sixth rising core_clk edge that samples
+core_rst_n low and leaves it on the sixth that samples it high. The AXI slave
+enters and leaves reset on the second axi_clk edge that samples axi_rst_n low
+or high. The edges of a core reset at the AXI port are listed in the
+following table, counted in core_clk edges from the first that samples
+core_rst_n low (c1) or high (r1). Where two edges are given, the first holds
+when c1 or r1 is also an axi_clk edge.
+
+=======================================  ==========
+Event                                    Edge
+=======================================  ==========
+last ready output raised                 c1 or c2
+last request accepted                    c3 or c4
+last core register captured for a read   c5 or c6
+core enters reset                        c6
+core leaves reset                        r6
+first ready output raised                r7 or r8
+first request accepted                   r9 or r10
+=======================================  ==========
+
+A request that is not readied by c1 or c2, one offered in the first cycle
+after release included, is held until r9 or r10.
 
 In the shift mode (test_mode = 1) every reset synchronizer is bypassed, so the
 tester drives the flops' resets from the pins.
@@ -478,9 +501,9 @@ Claim queue, lanes  emptied                             no effect               
 Combiner, demod     emptied, flags cleared              no effect                           no effect
 Decoder, output     emptied; pkt_valid low, a packet    no effect                           no effect
                     in flight is cut short
-AXI slave           takes no request while the core is  registers to reset values, no       no effect
-                    in reset; a pending command         request taken
-                    completes
+AXI slave           takes no request from the edges of  registers to reset values, no       no effect
+                    section 2.2 until the core leaves   request taken
+                    reset; a pending command completes
 Counters            cleared                             no effect                           no effect
 ==================  ==================================  ==================================  ==================================
 

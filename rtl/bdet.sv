@@ -63,6 +63,7 @@ module bdet
 
   logic test_en;
   logic core_rst_sync_n;
+  logic core_rst_early_n;
   logic axi_rst_sync_n;
 
   assign test_en  = scan_en | test_mode;
@@ -70,18 +71,23 @@ module bdet
   // scan chains are stitched in the layout
   assign scan_out = 8'h00;
 
-  bdet_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+  // The core enters reset four core cycles after the AXI slave stops raising
+  // its ready outputs (rst_early_n), so that a transfer readied before then,
+  // and its read of a core register, end before the core's registers clear.
+  bdet_reset_sync #(.ASYNC_ASSERT(1'b0), .STAGES(6)) u_core_reset (
+    .clk         (core_clk),
+    .rst_in_n    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_sync_n),
+    .rst_early_n (core_rst_early_n)
   );
 
   bdet_reset_sync #(.ASYNC_ASSERT(1'b0)) u_axi_reset (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_rst_sync_n)
+    .clk         (axi_clk),
+    .rst_in_n    (axi_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (axi_rst_sync_n),
+    .rst_early_n ()
   );
 
   // ==========================================================================
@@ -132,6 +138,7 @@ module bdet
   logic        cand_command;
   logic        axi_in_reset;
   logic        core_in_reset;
+  logic        core_reset_pending;
   logic [15:0] margin;
   logic [4:0]  status_index;
   logic        status_active;
@@ -220,7 +227,8 @@ module bdet
   logic [31:0] packets_crc_failed;
   logic [31:0] packets_rebuilt;
 
-  assign core_in_reset = ~core_rst_sync_n;
+  assign core_in_reset      = ~core_rst_sync_n;
+  assign core_reset_pending = ~core_rst_early_n;
 
   // ==========================================================================
   // Sample path
@@ -530,6 +538,7 @@ module bdet
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
     .core_in_reset      (core_in_reset),
+    .core_reset_pending (core_reset_pending),
     .sample_in_reset    (sample_in_reset),
     .axi_in_reset       (axi_in_reset),
     .margin             (margin),

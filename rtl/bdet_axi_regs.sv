@@ -29,6 +29,7 @@ module bdet_axi_regs (
 
   // domain states
   input  logic        core_in_reset,
+  input  logic        core_reset_pending,
   input  logic        sample_in_reset,
   output logic        axi_in_reset,
 
@@ -157,9 +158,11 @@ module bdet_axi_regs (
 
   // AWREADY and WREADY rise together for one cycle once both valids are seen.
   // A write to the staging registers or CAND_COMMAND is held off while a
-  // command is pending.
+  // command is pending. core_reset_pending rises four core cycles before the
+  // core enters reset, so a ready raised before it is seen still completes
+  // ahead of the entry.
   assign write_arm     = s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~s_axi_bvalid & ~command_wait &
-                         ~core_in_reset & ~axi_in_reset & ~(command_pending & write_staging);
+                         ~core_reset_pending & ~axi_in_reset & ~(command_pending & write_staging);
   assign write_go      = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign write_commit  = write_go & write_aligned;
   assign write_command = write_commit & (write_address == ADDR_CAND_COMMAND);
@@ -256,7 +259,8 @@ module bdet_axi_regs (
   end
 
   // The core's acknowledge follows this toggle while either domain is in
-  // reset, so a command accepted as the core enters reset is dropped there.
+  // reset, so a command that the core has not taken when it enters reset is
+  // dropped there.
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       cmd_toggle <= 1'b0;
@@ -313,7 +317,7 @@ module bdet_axi_regs (
   logic read_go;
 
   assign read_arm = s_axi_arvalid & ~s_axi_arready & ~s_axi_rvalid & ~read_core &
-                    ~core_in_reset & ~axi_in_reset;
+                    ~core_reset_pending & ~axi_in_reset;
   assign read_go  = s_axi_arready & s_axi_arvalid;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -401,5 +405,19 @@ module bdet_axi_regs (
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Test mode takes the reset pins straight to the flops, so the edges that
+  // these checks rely on do not hold there.
+  a_no_accept_in_core_reset : assert property (@(posedge axi_clk) disable iff (!axi_rst_n || test_en)
+                                               !core_in_reset || !(read_go || write_go))
+    else $error("AXI slave: request accepted while the core is in reset");
+
+  a_no_core_read_in_core_reset : assert property (@(posedge axi_clk) disable iff (!axi_rst_n || test_en)
+                                                  !core_in_reset || !read_core)
+    else $error("AXI slave: core register read while the core is in reset");
 
 endmodule

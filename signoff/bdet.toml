@@ -83,7 +83,7 @@ reason = "asynchronous sample reset, released through the FIFO's own reset synch
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset.second_stage"]
+from   = ["u_core_reset.later_stages[4]"]
 reason = "the core's synchronized reset flushes the FIFO's write side through its reset synchronizer"
 
 # ----------------------------------------------------------------------------
