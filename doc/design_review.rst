@@ -22,9 +22,12 @@ R2   serious   Above about 3.7 Msps a slot time's 64 claims    The slot writer c
 R3   serious   A candidate rewritten with claims queued gets   A write marks the candidate's queued claims       ``rewrite``
                the old burst's metrics and symbols             stale; stale claims are dropped; sums restart
                                                                with the new burst's first test
-R4   serious   axi_rst_n clears the command strobe             Core and AXI resets are asserted and released on  ``reset_axi``; timing run shows the AXI reset
-               asynchronously while the core samples it        their own clock's edge; the core ignores the      paths timed
-                                                               command toggle while the AXI domain is in reset
+R4   serious   axi_rst_n clears the command strobe             Core and AXI resets are asserted and released on  ``reset_axi`` with axi_rst_n in each axi_clk
+               asynchronously while the core samples it        their own clock's edge. The core takes no         phase around a command
+                                                               command while the AXI synchronizer's output,
+                                                               read as data on a timed path, is low, and
+                                                               MARGIN is reset on a clock edge, so no core
+                                                               decision depends on an AXI register's clear
 R5   serious   A core reset after 10 payload words makes the   pkt_first on the header word                      ``reset_core``
                consumer join two packets
 R6   serious   A candidate's next fragment 0 overwrites the    The demodulator writes a packet only when its     ``back_to_back`` with a long pkt_ready stall

@@ -69,8 +69,8 @@ Pin            Domain      Assertion, release            Takes effect on
 core_rst_n     core_clk    on a core_clk edge, through   every core register, the read side of the
                            a six-stage reset             sample FIFO
                            synchronizer
-axi_rst_n      axi_clk     on an axi_clk edge, through   the AXI slave and its registers
-                           a two-stage reset
+axi_rst_n      axi_clk     on an axi_clk edge, through   the AXI slave and its registers, MARGIN
+                           a two-stage reset             one axi_clk cycle later
                            synchronizer
 sample_rst_n   sample_clk  asynchronous assertion,       the write side of the sample FIFO; it is
                            release through a two-stage   also sent to the read side, which flushes
@@ -98,7 +98,10 @@ first request accepted                   r9 or r10
 =======================================  ==========
 
 A request that is not readied by c1 or c2, one offered in the first cycle
-after release included, is held until r9 or r10.
+after release included, is held until r9 or r10. The core reads the AXI reset
+only from the output of its synchronizer, as data, and takes no candidate
+command from the first core_clk edge after the AXI slave enters reset until
+it leaves.
 
 In the shift mode (test_mode = 1) every reset synchronizer is bypassed, so the
 tester drives the flops' resets from the pins.
@@ -495,10 +498,11 @@ Unit                core_rst_n alone                    axi_rst_n alone         
 Sample FIFO         both sides flushed, smp_ready low   no effect                           both sides flushed, smp_ready low
 Slot writer         all slots closed, no channel open   no effect                           no effect; a short slot is closed
                                                                                             by the next slot start
-Candidate table     all candidates stopped              no effect; a command toggled by     no effect
-                                                        the reset is ignored
+Candidate table     all candidates stopped              no command taken while the AXI      no effect
+                                                        slave is in reset; a command
+                                                        toggled by the reset is ignored
 Claim queue, lanes  emptied                             no effect                           no effect
-Combiner, demod     emptied, flags cleared              no effect                           no effect
+Combiner, demod     emptied, flags cleared              erases with MARGIN back at 0x0040   no effect
 Decoder, output     emptied; pkt_valid low, a packet    no effect                           no effect
                     in flight is cut short
 AXI slave           takes no request from the edges of  registers to reset values, no       no effect

@@ -136,7 +136,6 @@ module bdet
   logic [15:0] cmd_rate;
   logic        cmd_ack_toggle;
   logic        cand_command;
-  logic        axi_in_reset;
   logic        core_in_reset;
   logic        core_reset_pending;
   logic [15:0] margin;
@@ -312,7 +311,7 @@ module bdet
     .cmd_offset       (cmd_offset),
     .cmd_freq         (cmd_freq),
     .cmd_rate         (cmd_rate),
-    .axi_in_reset     (axi_in_reset),
+    .axi_rst_n        (axi_rst_sync_n),
     .cmd_ack_toggle   (cmd_ack_toggle),
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
@@ -540,7 +539,6 @@ module bdet
     .core_in_reset      (core_in_reset),
     .core_reset_pending (core_reset_pending),
     .sample_in_reset    (sample_in_reset),
-    .axi_in_reset       (axi_in_reset),
     .margin             (margin),
     .cmd_toggle         (cmd_toggle),
     .cmd_index          (cmd_index),

@@ -31,7 +31,6 @@ module bdet_axi_regs (
   input  logic        core_in_reset,
   input  logic        core_reset_pending,
   input  logic        sample_in_reset,
-  output logic        axi_in_reset,
 
   // configuration
   output logic [15:0] margin,
@@ -87,6 +86,7 @@ module bdet_axi_regs (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  logic       axi_in_reset;
   logic       command_pending;
   logic       command_wait;
   logic       read_core;
@@ -207,8 +207,9 @@ module bdet_axi_regs (
   // Configuration registers
   // ==========================================================================
 
-  // The gate is also open during reset, because simulators apply an
-  // asynchronous reset to a flop only on an edge of its reset or its clock.
+  // The gate is also open during reset, for MARGIN's synchronous reset and
+  // because simulators apply an asynchronous reset to a flop only on an edge
+  // of its reset or its clock.
   logic config_clk;
 
   bdet_clock_gate u_config_gate (
@@ -218,9 +219,21 @@ module bdet_axi_regs (
     .gclk    (config_clk)
   );
 
+  // MARGIN is read by the combiner at any time, and an AXI reset leaves the
+  // core running, so it takes its reset value on a clock edge. A clear would
+  // reach the combiner on a path that timing analysis does not follow.
+  always_ff @(posedge config_clk) begin
+    if (!axi_rst_n) begin
+      margin <= MARGIN_RESET;
+    end else if (write_commit && write_address == ADDR_MARGIN) begin
+      margin <= (margin & ~byte_mask[15:0]) | (s_axi_wdata[15:0] & byte_mask[15:0]);
+    end
+  end
+
+  // The staging registers reach the core only with a command, which the core
+  // ignores while axi_rst_n is low.
   always_ff @(posedge config_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      margin     <= MARGIN_RESET;
       cmd_seed   <= '0;
       cmd_offset <= '0;
       cmd_freq   <= '0;
@@ -229,9 +242,6 @@ module bdet_axi_regs (
       cmd_enable <= 1'b0;
     end else if (write_commit) begin
       case (write_address)
-        ADDR_MARGIN: begin
-          margin <= (margin & ~byte_mask[15:0]) | (s_axi_wdata[15:0] & byte_mask[15:0]);
-        end
         ADDR_CAND_SEED: begin
           cmd_seed <= (cmd_seed & ~byte_mask[15:0]) | (s_axi_wdata[15:0] & byte_mask[15:0]);
         end

@@ -18,7 +18,7 @@ module bdet_cand_table
   input  logic [7:0]  cmd_offset,
   input  logic [23:0] cmd_freq,
   input  logic [15:0] cmd_rate,
-  input  logic        axi_in_reset,
+  input  logic        axi_rst_n,
   output logic        cmd_ack_toggle,
   output logic        cand_write,
   output logic [4:0]  cand_write_index,
@@ -73,14 +73,21 @@ module bdet_cand_table
 
   logic seen;
   logic reset_done;
+  logic command_valid;
   logic commit_go;
   logic match_go;
   logic slot_end;
   logic table_clk;
 
+  // axi_rst_n comes straight from the AXI reset synchronizer and blocks
+  // commands from the first core edge of an AXI reset on. cmd_toggle and the
+  // staging registers change through their clears, which timing analysis does
+  // not follow, and every use of them here waits for a command.
+  assign command_valid = (cmd_toggle != seen) & axi_rst_n;
+
   // A command is taken only between closes, so every claim of a candidate
   // is pushed before its rewrite and is then marked stale by the queue.
-  assign commit_go = reset_done & (state == IDLE) & (cmd_toggle != seen) & ~axi_in_reset;
+  assign commit_go = reset_done & (state == IDLE) & command_valid;
   assign match_go  = (state == IDLE) & close_req & ~commit_go;
 
   // ==========================================================================
@@ -90,8 +97,10 @@ module bdet_cand_table
   // seen follows cmd_toggle while either the core or the AXI domain is in
   // reset, so a toggle made by a reset is never taken as a command. It is
   // therefore loaded from cmd_toggle during core reset rather than cleared.
+  // In the first cycle of an AXI reset it may take a half-cleared cmd_toggle,
+  // which the next cycles of the reset overwrite.
   always_ff @(posedge clk) begin
-    if (!rst_n || axi_in_reset || commit_go) begin
+    if (!rst_n || !axi_rst_n || commit_go) begin
       seen <= cmd_toggle;
     end
   end
@@ -115,7 +124,7 @@ module bdet_cand_table
   // cand_command is high from a command's toggle until it is taken, so it
   // covers every cand_write. It opens clock gates that would otherwise wait
   // for cand_write at the end of its fan-out.
-  assign cand_command = cmd_toggle != seen;
+  assign cand_command = command_valid;
 
   // ==========================================================================
   // Sequence

@@ -31,8 +31,11 @@ module bdet_reset_sync #(
 
   end else begin : g_sync_assert
 
-    // Assertion is taken on a clock edge too, so that every path from this
-    // reset into a synchronous neighbour domain is timed.
+    // Assertion is taken on a clock edge as well, so the stages reach a
+    // neighbour domain on timed paths. Timing analysis does not follow the
+    // clears that the last stage drives, so a neighbour reads a stage as data
+    // and stops reading this domain's cleared registers before the clears
+    // can arrive.
     always_ff @(posedge clk) begin
       first_stage  <= rst_in_n;
       later_stages <= (STAGES-1)'({later_stages, first_stage});
