@@ -348,8 +348,10 @@ core_rst_n    core_clk    both on a core_clk edge, through   every core unit emp
 axi_rst_n     axi_clk     both on an axi_clk edge, through   AXI slave and its registers to their
                           a two-stage synchronizer           reset values and no request taken,
                                                              while the core runs on
-sample_rst_n  sample_clk  asserted asynchronously, released  sample FIFO flushed on both sides with
-                          through a two-stage synchronizer   smp_ready low, while the core runs on
+sample_rst_n  sample_clk  asserted asynchronously, released  write side of the sample FIFO reset
+                          through a two-stage synchronizer   with smp_ready low, read side flushed
+                                                             on a core_clk edge, the samples in
+                                                             the FIFO lost, while the core runs on
 ============  ==========  =================================  ======================================
 
 core_rst_n and axi_rst_n are sampled on their clock, which must therefore
@@ -357,7 +359,18 @@ run while the reset is low. The domain enters reset on the second rising
 edge that samples the pin low, and leaves it on the second rising edge that
 samples it high. A packet cut short by a core reset is followed by a
 header word with pkt_first, so the consumer can discard it. STATUS bit 0
-reads 1 while the core is in reset and bit 1 while the sample domain is.
+reads 1 while the core is in reset and bit 1 while the sample FIFO's write
+side is, two or three core_clk cycles late.
+
+smp_ready falls without a sample_clk edge, at once when sample_rst_n falls and
+just after the core_clk edge on which the core enters reset, because the port
+must be closed while either domain is in reset. In the sample_clk cycle in
+which it falls, the channelizer's register that samples smp_ready can go
+metastable and must settle before it is used, and a sample offered in that
+cycle may be counted as taken and is then lost with the FIFO's contents.
+smp_ready rises on the third rising sample_clk edge after sample_rst_n is high
+and the core has left reset. sample_rst_n may be asserted with sample_clk
+stopped, but smp_ready rises only once sample_clk runs.
 The specification's section on resets of one domain lists the effect on
 each unit. In the shift mode (test_mode = 1) the synchronizers are
 bypassed, and each reset pin resets its domain's flops directly.

@@ -43,10 +43,17 @@ sample_clk.
 ---------------
 
 A sample is transferred on a rising edge of sample_clk with smp_valid and
-smp_ready both high. smp_ready is low while the sample or the core domain is
-in reset and while the sample FIFO is full. The samples must follow the
-channel order of the specification, with smp_slot_start on the first sample
-of each slot.
+smp_ready both high. smp_ready is low while the sample FIFO is full and while
+the FIFO's write side is in reset. The samples must follow the channel order
+of the specification, with smp_slot_start on the first sample of each slot.
+
+The write side enters reset without a sample_clk edge, at once when
+sample_rst_n falls and just after the core_clk edge on which the core enters
+reset, so smp_ready can fall at any point of a sample_clk cycle. The write
+side leaves reset on the second rising sample_clk edge after sample_rst_n is
+high and the core has left reset, and smp_ready rises on the third, so the
+fourth edge can take a sample. The samples held in the FIFO when the write
+side enters reset are lost.
 
 1.2 Packet port
 ---------------
@@ -103,7 +110,11 @@ Address  Name                Access  Reset          Fields
                                                     [25] packet parity
 =======  ==================  ======  =============  ========================================================
 
-STATUS reads 0 while all three domains run.
+STATUS reads 0 while all three domains run. STATUS[1] is the reset of the
+sample FIFO's write side seen through a two-stage core_clk synchronizer. It
+rises two or three core_clk cycles after the write side enters reset and falls
+two or three cycles after it leaves reset (section 1.1), so it also reads 1
+briefly after a core reset.
 
 3 Where requests meet
 =====================

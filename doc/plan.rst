@@ -72,9 +72,10 @@ core_rst_n     core_clk    on a core_clk edge, through   every core register, th
 axi_rst_n      axi_clk     on an axi_clk edge, through   the AXI slave and its registers
                            a two-stage reset
                            synchronizer
-sample_rst_n   sample_clk  asynchronous assertion,       the write side of the sample FIFO; it is
-                           release through a two-stage   also sent to the read side, which flushes
-                           reset synchronizer            (section 7)
+sample_rst_n   sample_clk  asynchronous assertion,       the write side of the sample FIFO, whose
+                           release through a two-stage   reset reaches the read side through a
+                           reset synchronizer            two-stage synchronizer and flushes it on a
+                                                         core_clk edge (section 4.1)
 =============  ==========  ============================  =========================================
 
 In the shift mode (test_mode = 1) every reset synchronizer is bypassed, so the
@@ -315,8 +316,28 @@ fixed.
 
 The FIFO holds 16 entries of 21 bits ({slot_start, chan, i, q}) and crosses
 from sample_clk to core_clk with Gray pointers and two-stage synchronizers.
-smp_ready is a register, high when the FIFO has room and neither side is in
-reset.
+smp_ready is a register, high when the FIFO has room and the write side is
+not in reset.
+
+The write side is reset by sample_rst_n and by the core reset. Both clear it
+without a sample_clk edge, sample_rst_n at once and the core reset just after
+the core_clk edge on which the core enters reset, so the port is closed
+whenever either domain is in reset. The write side leaves reset on the second
+sample_clk edge after both are released, and smp_ready rises on the third.
+The read side is reset with the core. It sees the write side's reset through
+a two-stage synchronizer and is then flushed on every core_clk edge and
+offers no sample until the synchronizer shows the write side running again.
+
+The storage has no reset, so a word that the read side may be reading never
+changes under it. The write pointer passes one more core_clk register after
+its synchronizer. A reset clears write_gray between core_clk edges, and the
+synchronizer can show a mixed code for one cycle before the flush. The extra
+register holds that code back until the flush masks it.
+
+A sample reset loses the samples that are in the FIFO when it is asserted.
+The channelizer keeps an unaccepted sample while smp_ready is low, so the
+loss is at most 16 consecutive samples of the stream, which is at most one
+sample of each channel.
 
 4.2 Slot writer
 ---------------
@@ -469,7 +490,10 @@ following table.
 ==================  ==================================  ==================================  ==================================
 Unit                core_rst_n alone                    axi_rst_n alone                     sample_rst_n alone
 ==================  ==================================  ==================================  ==================================
-Sample FIFO         both sides flushed, smp_ready low   no effect                           both sides flushed, smp_ready low
+Sample FIFO         both sides flushed, smp_ready low   no effect                           write side reset, read side
+                                                                                            flushed on a core_clk edge,
+                                                                                            smp_ready low, the samples in the
+                                                                                            FIFO lost
 Slot writer         all slots closed, no channel open   no effect                           no effect; a short slot is closed
                                                                                             by the next slot start
 Candidate table     all candidates stopped              no effect; a command toggled by     no effect

@@ -32,13 +32,11 @@ module bdet_sample_fifo (
   // Resets
   // ==========================================================================
 
-  // A reset of either domain clears both sides together, so the two pointers
-  // never disagree after one side alone has been reset. The write side may
-  // take samples before the read side leaves reset, because the read side
-  // holds its pointer at 0 and finds them once its synchronizer runs.
+  // The write side is reset by either domain. A core reset clears it between
+  // sample_clk edges, because the port must be closed from the cycle in which
+  // the core enters reset.
   logic flush_n;
   logic write_rst_n;
-  logic read_rst_n;
 
   assign flush_n = sample_rst_n & core_rst_n;
 
@@ -49,14 +47,20 @@ module bdet_sample_fifo (
     .rst_out_n (write_rst_n)
   );
 
-  bdet_reset_sync #(.ASYNC_ASSERT(1'b1)) u_read_reset (
-    .clk       (core_clk),
-    .rst_in_n  (flush_n),
-    .test_mode (test_mode),
-    .rst_out_n (read_rst_n)
+  // The read side sees the write side's reset through a synchronizer and
+  // flushes on a core_clk edge, and it is reset by the core alone.
+  logic write_running;
+  logic write_in_reset;
+
+  bdet_sync #(.WIDTH(1)) u_write_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (write_rst_n),
+    .q     (write_running)
   );
 
-  assign sample_in_reset = ~read_rst_n;
+  assign write_in_reset  = ~write_running;
+  assign sample_in_reset = write_in_reset;
 
   // Gray pointers, one per side
   logic [4:0] write_gray;
@@ -98,22 +102,19 @@ module bdet_sample_fifo (
     end
   end
 
-  // The storage clock runs only for a write. The gate is also open during
-  // reset, because simulators apply an asynchronous reset to a flop only on
-  // an edge of its reset or its clock.
+  // The storage has no reset, so that a reset of the write side never
+  // changes a word that the read side may still be reading.
   logic storage_clk;
 
   bdet_clock_gate u_storage_gate (
     .clk     (sample_clk),
-    .en      (~write_rst_n | write_en),
+    .en      (write_en),
     .test_en (test_en),
     .gclk    (storage_clk)
   );
 
-  always_ff @(posedge storage_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      storage <= '0;
-    end else if (write_en) begin
+  always_ff @(posedge storage_clk) begin
+    if (write_en) begin
       storage[write_bin[3:0]] <= {smp_slot_start, smp_chan, smp_i, smp_q};
     end
   end
@@ -126,29 +127,47 @@ module bdet_sample_fifo (
   logic [4:0] read_bin_next;
   logic [4:0] read_gray_next;
   logic [4:0] write_gray_synced;
+  logic [4:0] write_gray_seen;
   logic       read_en;
 
   bdet_sync #(.WIDTH(5)) u_write_pointer_sync (
     .clk   (core_clk),
-    .rst_n (read_rst_n),
+    .rst_n (core_rst_n),
     .d     (write_gray),
     .q     (write_gray_synced)
   );
 
-  assign rd_valid       = read_gray != write_gray_synced;
+  // A reset of the write side clears write_gray between core_clk edges, and
+  // the synchronizer can pass a mixed code before write_in_reset rises. The
+  // third stage holds that code back until the flush masks it.
+  assign rd_valid       = ~write_in_reset & (read_gray != write_gray_seen);
   assign rd_data        = storage[read_bin[3:0]];
   assign read_en        = rd_valid & rd_ready;
   assign read_bin_next  = read_bin + {4'd0, read_en};
   assign read_gray_next = read_bin_next ^ (read_bin_next >> 1);
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_bin  <= '0;
-      read_gray <= '0;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_bin        <= '0;
+      read_gray       <= '0;
+      write_gray_seen <= '0;
+    end else if (write_in_reset) begin
+      read_bin        <= '0;
+      read_gray       <= '0;
+      write_gray_seen <= '0;
     end else begin
-      read_bin  <= read_bin_next;
-      read_gray <= read_gray_next;
+      read_bin        <= read_bin_next;
+      read_gray       <= read_gray_next;
+      write_gray_seen <= write_gray_synced;
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  a_offer_held : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                  rd_valid && !rd_ready |=> !rd_valid || $stable(rd_data))
+    else $error("sample FIFO: offered sample changed before it was taken");
 
 endmodule

@@ -74,17 +74,22 @@ reason = "Gray pointers of the sample FIFO; synthesis merges the top bit of each
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sample_fifo.storage"]
-reason = "a FIFO word is written before the write pointer that shows it passes the synchronizer, and is held until read"
+reason = "a FIFO word is written before the write pointer that shows it passes the synchronizer, and is held until read; the storage has no reset, so a reset of the write side never changes a word under the read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.u_write_reset.second_stage"]
+reason = "the write side's reset, asserted without a sample_clk edge and released on one, reaches the read side only through a two-stage synchronizer, which flushes it on a core_clk edge in both directions"
 
 [[crossing]]
 scheme = "reset"
 from   = ["sample_rst_n"]
-reason = "asynchronous sample reset, released through the FIFO's own reset synchronizers on each side"
+reason = "asynchronous sample reset; it reaches only the write side's reset synchronizer, which asserts at once and releases on the second sample_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.second_stage"]
-reason = "the core's synchronized reset flushes the FIFO's write side through its reset synchronizer"
+reason = "the core reset, asserted and released on a core_clk edge, reaches the sample side only through the write side's reset synchronizer, so it asserts there between sample_clk edges and releases on the second sample_clk edge"
 
 # ----------------------------------------------------------------------------
 # Structure
