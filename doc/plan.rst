@@ -337,17 +337,22 @@ register holds that code back until the flush masks it.
 A sample reset loses the samples that are in the FIFO when it is asserted.
 The channelizer keeps an unaccepted sample while smp_ready is low, so the
 loss is at most 16 consecutive samples of the stream, which is at most one
-sample of each channel.
+sample of each channel. Section 4.2 states how the slot writer stays in step
+with the stream after such a loss.
 
 4.2 Slot writer
 ---------------
 
-The writer keeps, for each channel, the sample index, the current half and an
-open flag. A sample with smp_slot_start = 1 opens a new slot in the channel's
-other half, and waits until that half is free (section 5). If a slot is still
-open on that channel, it is closed first. A sample without the flag is written
-at the next index of the open slot. A slot closes after its 256th sample.
-Samples that find no open slot are dropped and counted in SLOT_ERRORS.
+The writer keeps, for each channel, the sample index, the current half, an
+open flag, a flag that the channel has opened a slot since the core reset and
+a flag that it has opened one in the current slot time. Every open slot
+belongs to the current slot time.
+
+A sample with smp_slot_start = 1 opens a new slot at index 0 in the channel's
+other half, and waits until that half is free (section 5). A sample without
+the flag is written at the next index of the channel's open slot. A slot is
+closed after the sample at index 255, and channel 15's sample at index 255
+ends the slot time.
 
 Each sample is one write: SRAM ``SLOT{chan[3:2]}``, address
 ``{chan[1:0], half, index[7:2]}``, bytes ``2 index[1:0]`` and
@@ -355,7 +360,30 @@ Each sample is one write: SRAM ``SLOT{chan[3:2]}``, address
 
 Closing a slot runs the claim match (section 4.3). The writer takes no further
 sample until the claim queue has room for all of the slot's claims and they
-are pushed. When channel 15 closes, the slot time ends after the pushes.
+are pushed.
+
+When a slot time ends, every slot that is still open is closed in channel
+order, and the close of channel 15 comes last. It is made even when channel 15
+has no open slot, as an empty close without a claim match, and the slot time
+ends after its pushes. Every slot is therefore matched
+against the channels of the slot time in which it was opened.
+
+A sample reset can lose up to one sample of each channel (section 4.1). The
+writer then follows these rules, which are never used with an unbroken
+stream:
+
+- A sample that opens a slot, on a channel that has already opened a slot in
+  the current slot time, first ends the current slot time.
+- A sample without the flag on a channel that has no open slot, but has opened
+  one since the core reset, lost its slot start. It opens the next slot at
+  index 1 in the other half, and waits for that half like a start.
+- A sample without the flag on a channel that has opened no slot since the
+  core reset is dropped and counted in SLOT_ERRORS.
+
+A slot that lost a sample in the middle holds 255 samples, the later ones one
+index early. It stays open until its slot time ends and is claimed and tested
+as usual, so a packet with a fragment in it can be lost. A slot opened at
+index 1 lacks sample 0 and is closed after index 255 as usual.
 
 4.3 Candidate table and claim match
 -----------------------------------
@@ -366,8 +394,10 @@ previous fragment, the fragment number, the packet parity and a flag that the
 previous fragment has a part 1 in this slot time.
 
 A candidate write (section 6) loads the staged values and arms the candidate.
-At the end of the slot time an armed candidate becomes active with the seed as
-hop state, fragment 0, parity 0 and no previous fragment. An active candidate
+The slot time ends after the pushes of a close of channel 15, which the slot
+writer makes only as the last close of a slot time (section 4.2). At the end
+of the slot time an armed candidate becomes active with the seed as hop
+state, fragment 0, parity 0 and no previous fragment. An active candidate
 at the end of the slot time moves its current channel to the previous one,
 steps its state four times, takes the new channel, counts its fragment up
 (flipping the parity after fragment 3) and marks the previous fragment as
@@ -494,8 +524,9 @@ Sample FIFO         both sides flushed, smp_ready low   no effect               
                                                                                             flushed on a core_clk edge,
                                                                                             smp_ready low, the samples in the
                                                                                             FIFO lost
-Slot writer         all slots closed, no channel open   no effect                           no effect; a short slot is closed
-                                                                                            by the next slot start
+Slot writer         all slots closed, no channel open   no effect                           no effect; after the lost samples
+                                                                                            it keeps in step with the stream
+                                                                                            (section 4.2)
 Candidate table     all candidates stopped              no effect; a command toggled by     no effect
                                                         the reset is ignored
 Claim queue, lanes  emptied                             no effect                           no effect

@@ -104,6 +104,7 @@ module bdet
   logic        close_req;
   logic [3:0]  close_chan;
   logic        close_half;
+  logic        close_empty;
   logic        close_done;
   logic [31:0] slot_errors;
 
@@ -262,6 +263,7 @@ module bdet
     .close_req   (close_req),
     .close_chan  (close_chan),
     .close_half  (close_half),
+    .close_empty (close_empty),
     .close_done  (close_done),
     .slot_errors (slot_errors)
   );
@@ -312,6 +314,7 @@ module bdet
     .close_req        (close_req),
     .close_chan       (close_chan),
     .close_half       (close_half),
+    .close_empty      (close_empty),
     .close_done       (close_done),
     .queue_room       (queue_room),
     .push_valid       (push_valid),

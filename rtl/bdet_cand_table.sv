@@ -28,6 +28,7 @@ module bdet_cand_table
   input  logic        close_req,
   input  logic [3:0]  close_chan,
   input  logic        close_half,
+  input  logic        close_empty,
   output logic        close_done,
 
   // claim queue
@@ -125,7 +126,9 @@ module bdet_cand_table
   logic [6:0]         match_count;
 
   // slot_end is a flop of its own that mirrors state == SLOT_END, because it
-  // enables most of the table's flops.
+  // enables most of the table's flops. The slot writer ends every slot time
+  // with a close of channel 15, which is empty when that channel has no open
+  // slot, and closes channel 15 at no other time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state    <= IDLE;
@@ -352,7 +355,7 @@ module bdet_cand_table
       push_claim     <= '0;
     end else begin
       if (match_go) begin
-        pending <= match_now;
+        pending <= close_empty ? '0 : match_now;
       end
 
       // slot summary

@@ -26,6 +26,7 @@ module bdet_slot_writer (
   output logic        close_req,
   output logic [3:0]  close_chan,
   output logic        close_half,
+  output logic        close_empty,
   input  logic        close_done,
 
   output logic [31:0] slot_errors
@@ -34,10 +35,10 @@ module bdet_slot_writer (
   typedef enum logic [2:0] {
     TAKE,
     DECIDE,
-    CLOSE_OPEN,     // slot start on a channel with an open slot
     WAIT_HALF,
     WRITE,
-    CLOSE_FULL      // after the 256th sample
+    CLOSE,          // after the 256th sample
+    SWEEP           // end of the slot time
   } writer_state_t;
 
   writer_state_t state;
@@ -53,6 +54,11 @@ module bdet_slot_writer (
   logic [15:0]      chan_open;
   logic [15:0]      chan_half;
   logic [15:0][7:0] chan_index;
+  logic [15:0]      chan_used;
+  logic [15:0]      chan_in_time;
+
+  // end of the slot time
+  logic sweep_then_open;
 
   // The other half's busy flag is registered on its way out of the claim
   // queue, so WAIT_HALF looks at it from its second cycle on. A half turns
@@ -66,17 +72,32 @@ module bdet_slot_writer (
   // Events
   // ==========================================================================
 
+  logic opens_slot;
+  logic time_end_go;
   logic take_go;
   logic decide_go;
   logic open_go;
   logic write_go;
-  logic close_open_go;
+  logic last_write;
+  logic sweep_close;
+  logic sweep_skip;
+  logic sweep_done;
+  logic close_go;
 
-  assign take_go       = (state == TAKE) & in_valid;
-  assign decide_go     = state == DECIDE;
-  assign open_go       = (state == WAIT_HALF) & half_checked & ~other_half_busy;
-  assign write_go      = (state == WRITE) & wr_ack;
-  assign close_open_go = (state == CLOSE_OPEN) & close_done;
+  // A sample without the start flag on a channel that has had a slot since
+  // the core reset, but has none open, has lost its slot start.
+  assign opens_slot  = sample_start | (~chan_open[sample_chan] & chan_used[sample_chan]);
+
+  assign take_go     = (state == TAKE) & in_valid;
+  assign decide_go   = state == DECIDE;
+  assign time_end_go = decide_go & opens_slot & chan_in_time[sample_chan];
+  assign open_go     = (state == WAIT_HALF) & half_checked & ~other_half_busy;
+  assign write_go    = (state == WRITE) & wr_ack;
+  assign last_write  = write_go & (slot_index == 8'd255);
+  assign sweep_close = (state == SWEEP) & (chan_open[close_chan] | (close_chan == 4'd15));
+  assign sweep_skip  = (state == SWEEP) & ~sweep_close;
+  assign sweep_done  = sweep_close & close_done & (close_chan == 4'd15);
+  assign close_go    = ((state == CLOSE) | sweep_close) & close_done;
 
   // ==========================================================================
   // Clock gates
@@ -90,14 +111,14 @@ module bdet_slot_writer (
 
   bdet_clock_gate u_work_gate (
     .clk     (clk),
-    .en      (~rst_n | take_go | decide_go | open_go),
+    .en      (~rst_n | take_go | decide_go | open_go | last_write | sweep_skip | close_go),
     .test_en (test_en),
     .gclk    (work_clk)
   );
 
   bdet_clock_gate u_chan_gate (
     .clk     (clk),
-    .en      (~rst_n | open_go | write_go | close_open_go),
+    .en      (~rst_n | open_go | write_go | close_go),
     .test_en (test_en),
     .gclk    (chan_clk)
   );
@@ -142,21 +163,15 @@ module bdet_slot_writer (
         end
 
         DECIDE: begin
-          if (sample_start && chan_open[sample_chan]) begin
-            state <= CLOSE_OPEN;
-          end else if (sample_start) begin
+          if (time_end_go) begin
+            state <= SWEEP;
+          end else if (opens_slot) begin
             state <= WAIT_HALF;
           end else if (chan_open[sample_chan]) begin
             state <= WRITE;
           end else begin
             slot_error <= 1'b1;
             state      <= TAKE;
-          end
-        end
-
-        CLOSE_OPEN: begin
-          if (close_done) begin
-            state <= WAIT_HALF;
           end
         end
 
@@ -167,15 +182,25 @@ module bdet_slot_writer (
         end
 
         WRITE: begin
-          if (wr_ack && slot_index == 8'd255) begin
-            state <= CLOSE_FULL;
+          if (last_write && sample_chan == 4'd15) begin
+            state <= SWEEP;
+          end else if (last_write) begin
+            state <= CLOSE;
           end else if (wr_ack) begin
             state <= TAKE;
           end
         end
 
-        CLOSE_FULL: begin
+        CLOSE: begin
           if (close_done) begin
+            state <= TAKE;
+          end
+        end
+
+        SWEEP: begin
+          if (sweep_done && sweep_then_open) begin
+            state <= WAIT_HALF;
+          end else if (sweep_done) begin
             state <= TAKE;
           end
         end
@@ -192,6 +217,7 @@ module bdet_slot_writer (
   // Sample under work
   // ==========================================================================
 
+  // A slot opened without its start sample begins at index 1.
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_start <= 1'b0;
@@ -208,7 +234,25 @@ module bdet_slot_writer (
       slot_index <= chan_index[sample_chan];
     end else if (open_go) begin
       slot_half  <= ~slot_half;
-      slot_index <= '0;
+      slot_index <= {7'd0, ~sample_start};
+    end
+  end
+
+  // Channel to close. A sweep at the end of the slot time steps it from
+  // channel 0 to 15. It is a register of its own, because it feeds the claim
+  // match across all candidates.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_chan      <= '0;
+      sweep_then_open <= 1'b0;
+    end else if (time_end_go) begin
+      close_chan      <= '0;
+      sweep_then_open <= 1'b1;
+    end else if (last_write) begin
+      close_chan      <= (sample_chan == 4'd15) ? 4'd0 : sample_chan;
+      sweep_then_open <= 1'b0;
+    end else if (sweep_skip || (sweep_close && close_done)) begin
+      close_chan <= close_chan + 4'd1;
     end
   end
 
@@ -216,21 +260,27 @@ module bdet_slot_writer (
   // Channel slot state
   // ==========================================================================
 
+  // A slot stays open until its close is done, and the last close of a sweep
+  // ends the slot time for every channel.
   always_ff @(posedge chan_clk or negedge rst_n) begin
     if (!rst_n) begin
-      chan_open  <= '0;
-      chan_half  <= '0;
-      chan_index <= '0;
-    end else if (close_open_go) begin
-      chan_open[sample_chan] <= 1'b0;
+      chan_open    <= '0;
+      chan_half    <= '0;
+      chan_index   <= '0;
+      chan_used    <= '0;
+      chan_in_time <= '0;
+    end else if (close_go) begin
+      chan_open[close_chan] <= 1'b0;
+      if (sweep_done) begin
+        chan_in_time <= '0;
+      end
     end else if (open_go) begin
-      chan_open[sample_chan] <= 1'b1;
-      chan_half[sample_chan] <= ~slot_half;
+      chan_open[sample_chan]    <= 1'b1;
+      chan_half[sample_chan]    <= ~slot_half;
+      chan_used[sample_chan]    <= 1'b1;
+      chan_in_time[sample_chan] <= 1'b1;
     end else if (write_go) begin
       chan_index[sample_chan] <= slot_index + 8'd1;
-      if (slot_index == 8'd255) begin
-        chan_open[sample_chan] <= 1'b0;
-      end
     end
   end
 
@@ -268,8 +318,21 @@ module bdet_slot_writer (
   assign wr_index  = slot_index;
   assign wr_sample = sample_iq;
 
-  assign close_req  = (state == CLOSE_OPEN) || (state == CLOSE_FULL);
-  assign close_chan = sample_chan;
-  assign close_half = slot_half;
+  assign close_req   = (state == CLOSE) || sweep_close;
+  assign close_half  = chan_half[close_chan];
+  assign close_empty = ~chan_open[close_chan];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  a_open_in_time : assert property (@(posedge clk) disable iff (!rst_n) (chan_open & ~chan_in_time) == 16'd0)
+    else $error("slot writer: a slot is open outside the current slot time");
+
+  a_write_open : assert property (@(posedge clk) disable iff (!rst_n) state != WRITE || chan_open[sample_chan])
+    else $error("slot writer: write into a closed slot");
+
+  a_sweep_closes_all : assert property (@(posedge clk) disable iff (!rst_n) !sweep_done || (chan_open & ~16'h8000) == 16'd0)
+    else $error("slot writer: slot time ends with a slot still open");
 
 endmodule
