@@ -360,7 +360,7 @@ edge that samples the pin low, and leaves it on the second rising edge that
 samples it high. A packet cut short by a core reset is followed by a
 header word with pkt_first, so the consumer can discard it. STATUS bit 0
 reads 1 while the core is in reset and bit 1 while the sample FIFO's write
-side is, two or three core_clk cycles late.
+side is, two or three core_clk edges late.
 
 smp_ready falls without a sample_clk edge, at once when sample_rst_n falls and
 just after the core_clk edge on which the core enters reset, because the port

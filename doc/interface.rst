@@ -112,9 +112,9 @@ Address  Name                Access  Reset          Fields
 
 STATUS reads 0 while all three domains run. STATUS[1] is the reset of the
 sample FIFO's write side seen through a two-stage core_clk synchronizer. It
-rises two or three core_clk cycles after the write side enters reset and falls
-two or three cycles after it leaves reset (section 1.1), so it also reads 1
-briefly after a core reset.
+rises on the second or third core_clk edge after the write side enters reset
+and falls on the second or third edge after it leaves reset (section 1.1), so
+it also reads 1 briefly after a core reset.
 
 3 Where requests meet
 =====================

@@ -167,7 +167,7 @@ module bdet_sample_fifo (
   // ==========================================================================
 
   a_offer_held : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-                                  rd_valid && !rd_ready |=> !rd_valid || $stable(rd_data))
+                                  !$past(rd_valid & ~rd_ready) || !rd_valid || rd_data == $past(rd_data))
     else $error("sample FIFO: offered sample changed before it was taken");
 
 endmodule
