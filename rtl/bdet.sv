@@ -501,6 +501,7 @@ module bdet
   bdet_pkt_out u_pkt_out (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .closing   (core_reset_pending),
     .test_en   (test_en),
     .in_valid  (out_valid),
     .in_ready  (out_ready),

@@ -6,6 +6,7 @@
 module bdet_pkt_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        closing,
   input  logic        test_en,
 
   // decoder side
@@ -61,7 +62,7 @@ module bdet_pkt_out (
 
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (~rst_n | in_valid | skid_valid),
+    .en      (~rst_n | closing | in_valid | skid_valid),
     .test_en (test_en),
     .gclk    (data_clk)
   );
@@ -70,8 +71,15 @@ module bdet_pkt_out (
   // Valid flags
   // ==========================================================================
 
+  // closing rises on a core_clk edge before the core enters reset. The port
+  // is cleared on a clock edge then, so that the consumer, which the core
+  // reset does not reach, never sees an output change through a clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pkt_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else if (closing) begin
       pkt_valid  <= 1'b0;
       skid_valid <= 1'b0;
       in_ready   <= 1'b0;
@@ -91,6 +99,10 @@ module bdet_pkt_out (
   // pkt_data holds the last word while pkt_valid is low.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pkt_data  <= '0;
+      pkt_first <= 1'b0;
+      pkt_last  <= 1'b0;
+    end else if (closing) begin
       pkt_data  <= '0;
       pkt_first <= 1'b0;
       pkt_last  <= 1'b0;
@@ -115,6 +127,10 @@ module bdet_pkt_out (
   // output register's load and skid_valid only.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
+      skid_data  <= '0;
+      skid_first <= 1'b0;
+      skid_last  <= 1'b0;
+    end else if (closing) begin
       skid_data  <= '0;
       skid_first <= 1'b0;
       skid_last  <= 1'b0;
