@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bdet_model import (  # noqa: E402
     CHANNELS, COUNT_NAMES, FREQUENCY_STEP, RATE_STEP, SLOT_SAMPLES, SLOT_TIME_SAMPLES, STATUS_ACTIVE,
-    Burst, Receiver, add_burst, bits_to_words, candidate_writes, channel_table, make_packet,
+    Burst, Packet, Receiver, add_burst, bits_to_words, candidate_writes, channel_table, make_packet,
     quantize, sample_stream,
 )
 
@@ -50,6 +50,7 @@ class Entry:
     centered: bool = False
     crc_fault: list = field(default_factory=list)
     frequency_bins: list = None
+    rate_bins: list = None
     stop: int = None
     write_at: int = None
     silent_from: int = None
@@ -213,6 +214,7 @@ class Case:
     seed: int = 0
     roles: list = field(default_factory=list)
     sequence_checks: list = field(default_factory=list)
+    transmitted: bool = False
 
 
 def entry_signal(case, e, attempt):
@@ -230,8 +232,11 @@ def entry_signal(case, e, attempt):
             bin_index = int(rng.integers(7, 10))
         else:
             bin_index = int(rng.integers(0, 16))
+        rate_index = int(rng.integers(0, 4))
+        if entry.rate_bins:
+            rate_index = entry.rate_bins[p % len(entry.rate_bins)]
         frequency.append(freq_center + (bin_index - 8) * FREQUENCY_STEP)
-        rate.append(rate_center + (int(rng.integers(0, 4)) - 2) * RATE_STEP)
+        rate.append(rate_center + (rate_index - 2) * RATE_STEP)
         packets.append(make_packet(rng, crc_fault=p in entry.crc_fault))
     burst = Burst(entry.candidate, entry.seed, entry.offset, freq_center, rate_center, entry.start,
                   entry.amplitude, packets, frequency, rate, last_fragment=entry.fragments() - 1)
@@ -313,6 +318,8 @@ def check(case, receiver, bursts):
 
 
 def generate(case):
+    if case.transmitted:
+        return generate_transmitted(case)
     attempts = [0] * len(case.entries)
     for _ in range(60):
         sample_i, sample_q, writes, bursts = build(case, attempts)
@@ -324,6 +331,56 @@ def generate(case):
         for e in failing:
             attempts[e] += 1
     raise RuntimeError(f"case {case.name}: entries {sorted(failing)} never decode as designed")
+
+
+class HypothesisReceiver(Receiver):
+    """Receiver that keeps the hypothesis of every packet's last part, sent
+    or not."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.last_hypothesis = {}
+
+    def decode(self, claim):
+        self.last_hypothesis[(claim.candidate, claim.packet_start)] = claim.hypothesis
+        super().decode(claim)
+
+
+def generate_transmitted(case):
+    """A clean case whose packets must come out as sent. Where the model
+    decodes them all, its results stand. Otherwise the expected packets are
+    the transmitted ones, with the header's hypothesis from the model's last
+    part, and the best fields of those candidates are left unchecked."""
+    sample_i, sample_q, writes, bursts = build(case, [0] * len(case.entries))
+    receiver = HypothesisReceiver(sample_i, sample_q, writes).run()
+    failing = check(case, receiver, bursts)
+    if not failing:
+        return sample_i, sample_q, writes, receiver
+
+    print(f"{case.name}: the model does not decode entries {sorted(failing)} as sent, "
+          "so their packets are taken from the transmitter")
+    packets = [packet for packet in receiver.packets
+               if owner(case, packet.candidate, packet.first_slot)[0] not in failing]
+    for e in sorted(failing):
+        entry = case.entries[e]
+        for index in range(entry.packets):
+            first_slot = entry.start + 4 * index
+            last_slot = first_slot + 3 + int(entry.offset != 0)
+            hypothesis = receiver.last_hypothesis[(entry.candidate, first_slot)]
+            parity = index % 2
+            words = [entry.candidate | (parity << 5) | (hypothesis << 10)]
+            for f in range(3):
+                words += bits_to_words(bursts[e].packets[index][f])
+            packets.append(Packet(entry.candidate, parity, 0, hypothesis, words, first_slot, last_slot))
+    packets.sort(key=lambda packet: (packet.last_slot, packet.candidate))
+    receiver.packets = packets
+
+    receiver.counts["PACKETS_SENT"] = len(packets)
+    for name in ("PACKETS_ERASED", "PACKETS_CRC_FAILED", "PACKETS_REBUILT"):
+        receiver.counts[name] = 0
+    for e in failing:
+        receiver.candidates[case.entries[e].candidate].best_timed = True
+    return sample_i, sample_q, writes, receiver
 
 
 def check_sequences(case, receiver):
@@ -617,6 +674,61 @@ def case_workload():
                 "among them offsets 128 and 10.", slot_times, entries, noise=2.0, clean=False, seed=7)
 
 
+def case_late_offsets():
+    rng = np.random.default_rng(17)
+    slot_times = 6
+
+    # Offsets of 224 and above leave part 0 of fragment 0 one or two pilots.
+    # Candidate 9 is the burst at the centre hypothesis with a fixed seed, and
+    # the others sit at other hypotheses of the grid.
+    late = [(1, 224, 3, 0), (3, 231, 12, 1), (5, 239, 1, 3), (9, 241, 8, 2),
+            (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2)]
+    entries = []
+    for candidate, offset, frequency_bin, rate_bin in late:
+        entry = Entry(candidate, offset, 1, slot_times - 1, amplitude=45.0, frequency_bins=[frequency_bin],
+                      rate_bins=[rate_bin])
+        if candidate == 9:
+            entry.allowed = np.zeros(1 << 16, dtype=bool)
+            entry.allowed[0xCC42] = True
+        entries.append(entry)
+    plan = Plan(entries, [])
+    for entry, seed in zip(entries, plan.solve(rng)):
+        entry.seed = seed
+    return Case("late_offsets", "Clean bursts at offsets 224 to 255, where part 0 of fragment 0 holds "
+                "one or two pilots, each at its own hypothesis, among them candidate 9 at offset 241 with "
+                "seed 0xCC42 at the centre hypothesis.", slot_times, entries, noise=0.0,
+                seed=8, transmitted=True)
+
+
+def case_demod_order():
+    slot_times = 14
+
+    # Fragments 3, 4 and 5 of seed 0x01F7 hop to channels 7, 4 and 11, so
+    # part 0 of packet 1's fragment 0 is queued ahead of part 1 of packet 0's
+    # fragment 3, and part 1 of fragment 0 two entries behind it. The
+    # boundary symbol is 66, inside a byte.
+    entry = Entry(3, 190, 1, slot_times - 2, seed=0x01F7, packets=3)
+    return Case("demod_order", "One candidate at offset 190 with seed 0x01F7, three packets, for a long "
+                "pkt_ready stall while the next packet's parts wait for the fragment store.",
+                slot_times, [entry], seed=9)
+
+
+def case_sample_reset():
+    rng = np.random.default_rng(18)
+    slot_times = 14
+
+    # The last part of every packet lies on a channel from 8 to 14, whose
+    # slot closes before channel 15 ends the slot time.
+    entry = Entry(12, 150, 1, slot_times - 2, packets=3)
+    entry.allowed = np.ones(1 << 16, dtype=bool)
+    for fragment in (3, 7, 11):
+        entry.allowed &= (TABLE[:, fragment] >= 8) & (TABLE[:, fragment] <= 14)
+    plan = Plan([entry], [])
+    entry.seed = plan.solve(rng)[0]
+    return Case("sample_reset", "One candidate at offset 150, three packets, the last part of each on a "
+                "channel from 8 to 14, for sample resets in mid-traffic.", slot_times, [entry], seed=10)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -631,6 +743,9 @@ def main():
         case_back_to_back(),
         case_rewrite(),
         case_light(),
+        case_late_offsets(),
+        case_demod_order(),
+        case_sample_reset(),
     ]
     summary = []
     for case in cases:
@@ -809,6 +924,11 @@ The model makes the following choices where the specification leaves room.
   and ``back_to_back`` contain this order.
 - The received CRC bit i is fragment 2 bit 494 + i, with bit 0 the least
   significant bit of the CRC register.
+- ``late_offsets`` is clean, so every packet must come out as sent. Where the
+  model does not decode a burst of it as sent, its packets are written from
+  the transmitted fragments, with the hypothesis of the model's last part in
+  the header, and the best fields of its candidate are masked. make_cases.py
+  prints each burst that it writes this way.
 """
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write(text)
