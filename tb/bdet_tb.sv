@@ -70,6 +70,10 @@ module bdet_tb;
   localparam int SAMPLE_AFTER_RESET      = 4;
   localparam int AXI_AFTER_AXI_RESET     = 8;
 
+  // A request offered once the core has left reset is taken by the second
+  // AXI edge, one for the ready register and one for the transfer.
+  localparam int AXI_AFTER_CORE_LEAVE    = 2;
+
   // run limits in core cycles
   localparam longint REAL_SLOT_TIME_CYCLES = 151100;
   localparam longint STALL_CYCLES          = 400000;
@@ -650,6 +654,45 @@ module bdet_tb;
     return axi_low_edges >= 4 || (axi_reset_length >= 4 && axi_high_edges <= 2);
   endfunction
 
+  // The core enters reset on the core_clk edge that is the Nth to sample
+  // core_rst_n low and leaves it on the Mth to sample it high. N and M are
+  // +core_entry_edge and +core_leave_edge, 2 by default.
+  int      core_entry_edge  = 2;
+  int      core_leave_edge  = 2;
+  int      entry_low_edges  = 0;
+  int      entry_high_edges = 0;
+  bit      core_entered     = 1'b0;
+  realtime core_entry_time  = 0;
+  realtime core_leave_time  = 0;
+  int      entry_errors     = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_low_edges++;
+      entry_high_edges = 0;
+      if (entry_low_edges == core_entry_edge) begin
+        core_entered    = 1'b1;
+        core_entry_time = $realtime;
+      end
+    end else begin
+      entry_high_edges++;
+      entry_low_edges = 0;
+      if (core_entered && entry_high_edges == core_leave_edge) begin
+        core_entered    = 1'b0;
+        core_leave_time = $realtime;
+      end
+    end
+
+    // axi_clk is already high at a shared rising edge
+    if (checks_on && !test_mode && core_entered && axi_clk
+        && ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready))) begin
+      entry_errors++;
+      error($sformatf("AXI request taken %0.1f ns after the core entered reset (ar %0b, aw %0b, w %0b)",
+                      $realtime - core_entry_time, s_axi_arvalid && s_axi_arready,
+                      s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready));
+    end
+  end
+
   // no request taken while the core or the AXI domain is in reset
   int reset_ready_errors = 0;
 
@@ -677,6 +720,26 @@ module bdet_tb;
       last_progress <= core_cycles;
     if (checks_on && smp_valid && !smp_ready)
       ready_low_cycles <= ready_low_cycles + 1;
+  end
+
+  // smp_ready is a sample_clk register, so it changes only on a sample_clk
+  // edge. The exceptions are the fall of sample_rst_n, which is asserted
+  // asynchronously, and test mode, which bypasses the synchronizers.
+  realtime sample_edge_time_seen   = -1.0;
+  realtime sample_reset_fall_time  = -1.0;
+  int      ready_edge_errors       = 0;
+
+  always @(posedge sample_clk) sample_edge_time_seen = $realtime;
+  always @(negedge sample_rst_n) sample_reset_fall_time = $realtime;
+
+  always @(smp_ready) begin
+    if (checks_on && !test_mode && $realtime != sample_edge_time_seen && $realtime != sample_reset_fall_time) begin
+      ready_edge_errors++;
+      errors++;
+      if (ready_edge_errors <= 12)
+        $display("ERROR   %0.1f ns: smp_ready went to %0b %0.3f ns after a sample_clk edge (core_rst_n %0b, sample_rst_n %0b)",
+                 $realtime, smp_ready, $realtime - sample_edge_time_seen, core_rst_n, sample_rst_n);
+    end
   end
 
   // The slot writer can wait while the whole claim queue is tested, so a
@@ -717,6 +780,18 @@ module bdet_tb;
 
   task automatic offer_sample(input int index);
     offer_word(sample_mem[1 + index][20:0]);
+    note_taken(index);
+  endtask
+
+  // the last samples taken, which the FIFO may still hold
+  localparam int FIFO_DEPTH = 16;
+
+  int taken_ring [FIFO_DEPTH];
+  int taken_total = 0;
+
+  task automatic note_taken(input int index);
+    taken_ring[taken_total % FIFO_DEPTH] = index;
+    taken_total++;
   endtask
 
   task automatic offer_word(input logic [20:0] word);
@@ -798,6 +873,7 @@ module bdet_tb;
       end
       if (!samples_abort) begin
         samples_sent++;
+        note_taken(n);
         lag = sample_cycles - target;
         if (rate == RATE_REAL && lag > max_lag)
           max_lag = lag;
@@ -1187,9 +1263,14 @@ module bdet_tb;
 
   task automatic check_framing(input string name);
     check_start();
-    check_errors = framing_errors + stability_errors + reset_valid_errors + reset_ready_errors;
+    check_errors = framing_errors + stability_errors + reset_valid_errors + reset_ready_errors + entry_errors;
     check_done({name, " framing"}, $sformatf("%0d words, %0d framing, %0d stability, %0d in-reset errors, %0d cut",
-               words_taken, framing_errors, stability_errors, reset_valid_errors + reset_ready_errors, packets_cut));
+               words_taken, framing_errors, stability_errors, reset_valid_errors + reset_ready_errors + entry_errors,
+               packets_cut));
+    check_start();
+    check_errors = ready_edge_errors;
+    check_done({name, " smp_ready edges"}, $sformatf("%0d changes of smp_ready away from a sample_clk edge",
+               ready_edge_errors));
   endtask
 
   // one whole pass of the loaded case, checked at the end
@@ -1300,6 +1381,15 @@ module bdet_tb;
     if (ready_low_cycles == 0)
       error("smp_ready never fell, so the claim queue was never full");
     check_done("overload backpressure", $sformatf("smp_ready low for %0d offered sample clocks", ready_low_cycles));
+  endtask
+
+  // offsets: every part boundary, then offsets of 224 and above
+  task automatic run_offsets();
+    load_case("offsets");
+    full_pass("offsets", RATE_FULL, 8'h00);
+    start_up();
+    load_case("late_offsets");
+    full_pass("late_offsets", RATE_FULL, 8'h00);
   endtask
 
   // wait until every queued claim is tested or dropped
@@ -1485,6 +1575,39 @@ module bdet_tb;
     load_case("back_to_back");
     move_candidates("back_to_back", CANDIDATE_SHIFT);
     full_pass("back_to_back moved", RATE_FULL, 8'h00);
+
+    run_demod_order();
+  endtask
+
+  // pkt_ready falls in slot time 4, before packet 0 is ready, and stays low
+  // until the slot writer has long waited for a half that packet 1's parts
+  // hold. When packet 0 leaves, the older part of packet 1 must be written
+  // first. The stall is two cycles longer than a round 250,000, so that
+  // packet 0 is released while the demodulator's scan, which loops over the
+  // waiting entries every 8 cycles, has just passed the head entry.
+  localparam int     ORDER_STALL_SAMPLE = 4 * SLOT_TIME_SAMPLES + 100 * 16;
+  localparam longint ORDER_STALL_LENGTH = 250002;
+
+  task automatic run_demod_order();
+    longint waited;
+    start_up();
+    load_case("demod_order");
+    fork
+      full_pass("demod_order", RATE_FULL, 8'h00);
+      begin
+        wait (samples_sent >= ORDER_STALL_SAMPLE || pass_done);
+        ready_mode = READY_LOW;
+        waited = ready_low_cycles;
+        repeat (ORDER_STALL_LENGTH) @(posedge core_clk);
+        waited = ready_low_cycles - waited;
+        ready_mode = READY_HIGH;
+      end
+    join
+    check_start();
+    if (waited == 0)
+      error("smp_ready never fell during the stall");
+    check_done("demod_order stall", $sformatf("pkt_ready low for %0d cycles from sample %0d, smp_ready low for %0d offered sample clocks in it",
+               ORDER_STALL_LENGTH, ORDER_STALL_SAMPLE, waited));
   endtask
 
   // pkt_backpressure: toggling, then high through a packet, then random
@@ -1548,6 +1671,196 @@ module bdet_tb;
     core_rst_n = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // AXI requests around the core's entry into reset
+  // --------------------------------------------------------------------------
+
+  localparam int ENTRY_KINDS      = 3;
+  localparam int ENTRY_FIRST      = -3;
+  localparam int ENTRY_LAST       = 11;
+  localparam int ENTRY_LEAD_EDGES = 2;
+  localparam int ENTRY_HOLD       = 12;
+  localparam int ENTRY_WAIT_EDGES = 64;
+
+  localparam logic [31:0] ENTRY_COMMAND = 32'h0000_001F;
+
+  function automatic string entry_kind_name(input int kind);
+    case (kind)
+      0:       return "STATUS read";
+      1:       return "MARGIN write";
+      default: return "CAND_COMMAND write";
+    endcase
+  endfunction
+
+  // AXI edges after a time up to an acceptance, which lies on an AXI edge
+  function automatic int axi_edges_between(input realtime from, input realtime taken);
+    return int'($ceil((taken - from) / (2.0 * core_period_ns) - 0.001));
+  endfunction
+
+  // One request is raised on an AXI edge, and core_rst_n falls delay core
+  // cycles later (earlier when negative), 1 ns after a core_clk edge, so odd
+  // delays put the fall between AXI edges. The request must be taken before
+  // the core enters reset or after it leaves. A STATUS read offered in the
+  // AXI cycle in which the core leaves must be taken in time as well.
+  task automatic entry_trial(input int kind, input int delay, input logic [31:0] value,
+                             output int outcome);
+    realtime     taken;
+    realtime     fresh_offered;
+    realtime     fresh_taken;
+    logic [31:0] data;
+    logic [31:0] fresh_data;
+    logic [1:0]  response;
+    bit          answered;
+    int          edges;
+    taken         = 0;
+    fresh_taken   = 0;
+    fresh_offered = 0;
+    answered      = 1'b0;
+    data          = '0;
+    fresh_data    = '0;
+    response      = RESP_OKAY;
+
+    axi_acquire();
+    @(posedge axi_clk);
+    fork
+      begin
+        repeat (2 * ENTRY_LEAD_EDGES + delay) @(posedge core_clk);
+        #(DRIVE_NS);
+        core_rst_n = 1'b0;
+        repeat (ENTRY_HOLD) @(posedge core_clk);
+        @(posedge axi_clk);
+        #(DRIVE_NS);
+        core_rst_n = 1'b1;
+      end
+
+      // the request, held until taken and answered
+      begin
+        repeat (ENTRY_LEAD_EDGES) @(posedge axi_clk);
+        #(DRIVE_NS);
+        s_axi_araddr = REG_STATUS;
+        s_axi_awaddr = (kind == 1) ? REG_MARGIN : REG_CAND_COMMAND;
+        s_axi_wdata  = value;
+        s_axi_wstrb  = 4'hF;
+        if (kind == 0)
+          s_axi_arvalid = 1'b1;
+        else begin
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid  = 1'b1;
+        end
+        edges = 0;
+        while (!answered && edges < ENTRY_WAIT_EDGES + 2 * ENTRY_HOLD) begin
+          @(posedge axi_clk);
+          edges++;
+          if (taken != 0 && kind == 0 && s_axi_rvalid) begin
+            data     = s_axi_rdata;
+            response = s_axi_rresp;
+            answered = 1'b1;
+          end
+          if (taken != 0 && kind != 0 && s_axi_bvalid) begin
+            response = s_axi_bresp;
+            answered = 1'b1;
+          end
+          if ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready))
+            taken = $realtime;
+          #(DRIVE_NS);
+          if (taken != 0) begin
+            s_axi_arvalid = 1'b0;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid  = 1'b0;
+          end
+        end
+      end
+
+      // a fresh read once the core leaves, for the write trials
+      if (kind != 0) begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        wait (core_leave_time > core_entry_time && !core_entered);
+        if (!axi_clk)
+          @(posedge axi_clk);
+        #(DRIVE_NS);
+        wait (!s_axi_arvalid);
+        fresh_offered = $realtime;
+        s_axi_araddr  = REG_STATUS;
+        s_axi_arvalid = 1'b1;
+        edges = 0;
+        while (edges < ENTRY_WAIT_EDGES) begin
+          @(posedge axi_clk);
+          edges++;
+          if (fresh_taken != 0 && s_axi_rvalid) begin
+            fresh_data = s_axi_rdata;
+            break;
+          end
+          if (s_axi_arvalid && s_axi_arready)
+            fresh_taken = $realtime;
+          #(DRIVE_NS);
+          if (fresh_taken != 0)
+            s_axi_arvalid = 1'b0;
+        end
+        #(DRIVE_NS);
+        s_axi_arvalid = 1'b0;
+      end
+    join
+    axi_idle();
+    while (core_entered || !core_rst_n)
+      @(posedge core_clk);
+    axi_release();
+
+    // outcome: 0 taken before entry, 1 after leaving, 2 inside, 3 never
+    if (taken == 0 || !answered) begin
+      outcome = 3;
+      error($sformatf("%s raised %0d core cycles ahead of the core_rst_n fall was never answered",
+                      entry_kind_name(kind), delay));
+      return;
+    end
+    if (taken < core_entry_time)
+      outcome = 0;
+    else if (taken >= core_leave_time)
+      outcome = 1;
+    else
+      outcome = 2;
+
+    if (outcome == 1 && axi_edges_between(core_leave_time, taken) > AXI_AFTER_CORE_LEAVE)
+      error($sformatf("%s held over the reset taken at AXI edge %0d after the core left, limit %0d",
+                      entry_kind_name(kind), axi_edges_between(core_leave_time, taken), AXI_AFTER_CORE_LEAVE));
+    if (response != RESP_OKAY)
+      error($sformatf("%s answered %0d", entry_kind_name(kind), response));
+    if (kind == 0 && data[0] !== 1'b0)
+      error($sformatf("STATUS read taken %0.1f ns from the core's entry into reset returned 0x%08h",
+                      taken - core_entry_time, data));
+    if (kind != 0) begin
+      if (fresh_taken == 0)
+        error("STATUS read offered as the core left reset was not taken");
+      else if (axi_edges_between(fresh_offered, fresh_taken) > AXI_AFTER_CORE_LEAVE)
+        error($sformatf("STATUS read offered as the core left reset taken at AXI edge %0d, limit %0d",
+                        axi_edges_between(fresh_offered, fresh_taken), AXI_AFTER_CORE_LEAVE));
+      else if (fresh_data[0] !== 1'b0)
+        error($sformatf("STATUS read offered as the core left reset returned 0x%08h", fresh_data));
+      expect_register((kind == 1) ? REG_MARGIN : REG_CAND_COMMAND, value,
+                      $sformatf("%s with core_rst_n falling %0d core cycles after it", entry_kind_name(kind), delay));
+    end
+  endtask
+
+  task automatic run_entry_sweep();
+    int outcome;
+    int counts [4];
+    int trials;
+    for (int k = 0; k < 4; k++)
+      counts[k] = 0;
+    trials = 0;
+    check_start();
+    for (int kind = 0; kind < ENTRY_KINDS; kind++)
+      for (int delay = ENTRY_FIRST; delay <= ENTRY_LAST; delay++) begin
+        entry_trial(kind, delay, (kind == 2) ? ENTRY_COMMAND : 32'h0000_0100 + 32'(trials), outcome);
+        counts[outcome]++;
+        trials++;
+        repeat (8) @(posedge core_clk);
+      end
+    reg_write(REG_MARGIN, MARGIN_RESET);
+    check_done("reset_core entry", $sformatf("%0d requests from %0d to %0d core cycles ahead of the fall, entry edge %0d, leave edge %0d: %0d before entry, %0d after leaving, %0d inside, %0d unanswered",
+               trials, ENTRY_FIRST, ENTRY_LAST, core_entry_edge, core_leave_edge, counts[0], counts[1], counts[2], counts[3]));
+  endtask
+
   // Each reset cuts the first packet of the pass before it, or falls in a
   // lane pass of that fragment test, and the pass after the last reset runs
   // whole.
@@ -1564,6 +1877,8 @@ module bdet_tb;
     bit          seen;
     bit          aw_done;
     bit          w_done;
+    run_entry_sweep();
+
     load_case("light");
     open_pass();
     first_sample  = 0;
@@ -1829,30 +2144,225 @@ module bdet_tb;
   // Sample reset in mid-traffic
   // --------------------------------------------------------------------------
 
+  localparam int MAX_SLOT_TIMES = 32;
+  localparam int SAMPLE_RESET_CYCLES = 8;
+
+  // slots that a sample reset may have cut, by slot time and channel
+  bit damaged [MAX_SLOT_TIMES][16];
+  bit hung = 1'b0;
+
+  task automatic clear_damage();
+    for (int t = 0; t < MAX_SLOT_TIMES; t++)
+      for (int c = 0; c < 16; c++)
+        damaged[t][c] = 1'b0;
+  endtask
+
+  // The FIFO holds at most the last 16 samples taken. After real-rate
+  // pacing only the last one can still be in it.
+  task automatic mark_damage(input bit last_only);
+    int index;
+    int count;
+    count = (taken_total < FIFO_DEPTH) ? taken_total : FIFO_DEPTH;
+    if (last_only && count > 1)
+      count = 1;
+    for (int k = 1; k <= count; k++) begin
+      index = taken_ring[(taken_total - k) % FIFO_DEPTH];
+      damaged[index / SLOT_TIME_SAMPLES][index % 16] = 1'b1;
+    end
+    for (int p = 0; p < packet_count; p++)
+      disturbed[p] = packet_damaged(p);
+  endtask
+
+  // whether any part of an expected packet lies in a damaged slot
+  function automatic bit packet_damaged(input int packet);
+    logic [15:0] seed;
+    logic [7:0]  offset;
+    logic [3:0]  channel;
+    int          candidate;
+    int          start;
+    int          first;
+    candidate = int'(expect_word(packet, 0)[4:0]);
+    seed      = '0;
+    offset    = '0;
+    start     = -1;
+    for (int w = 0; w < write_count; w++)
+      case (write_address(w))
+        REG_CAND_SEED:   seed   = write_data(w)[15:0];
+        REG_CAND_OFFSET: offset = write_data(w)[7:0];
+        REG_CAND_COMMAND:
+          if (write_data(w)[4:0] == 5'(candidate) && write_data(w)[8] && start < 0)
+            start = write_index(w) / SLOT_TIME_SAMPLES + 1;
+        default: ;
+      endcase
+    if (start < 0)
+      return 1'b1;
+    first = slot_first(packet) - start;
+    for (int n = first; n < first + 4; n++) begin
+      channel = fragment_channel(seed, n);
+      if (start + n < MAX_SLOT_TIMES && damaged[start + n][channel])
+        return 1'b1;
+      if (offset != 0 && start + n + 1 < MAX_SLOT_TIMES && damaged[start + n + 1][channel])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int undisturbed_packets();
+    int kept;
+    kept = 0;
+    for (int p = 0; p < packet_count; p++)
+      kept += disturbed[p] ? 0 : 1;
+    return kept;
+  endfunction
+
+  // Samples with a hang watch. A sample that waits for smp_ready longer
+  // than twice the time of 64 tests ends the sending, and the pass is
+  // checked as it stands.
+  task automatic guarded_send(input int first, input int last, input int rate);
+    bit     done;
+    longint since;
+    done = 1'b0;
+    if (hung)
+      return;
+    fork
+      begin
+        send_samples(first, last, rate);
+        done = 1'b1;
+      end
+      begin
+        since = core_cycles;
+        while (!done) begin
+          @(posedge core_clk);
+          if (!smp_valid || smp_ready)
+            since = core_cycles;
+          else if (core_cycles - since > READY_WAIT_LIMIT && !hung) begin
+            hung          = 1'b1;
+            samples_abort = 1'b1;
+            $display("NOTE    smp_ready low for %0d core cycles with sample %0d offered, sending stopped", READY_WAIT_LIMIT, samples_sent);
+          end
+        end
+      end
+    join
+  endtask
+
+  // sample_rst_n low for the given core cycles, from now
+  task automatic sample_reset_pulse(input int cycles);
+    sample_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(DRIVE_NS);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // The last samples before a reset come at the real rate, so only the
+  // last one taken can still be in the FIFO.
+  localparam int REAL_LEAD_SAMPLES = 8;
+
+  // Sample resets that fall in the time step of a core_clk edge, or a
+  // quarter or half period after it, 1 to 6 core cycles after a sample is
+  // taken. The sample lies on a channel that no candidate claims in its slot
+  // time or the next, and on no slot start, so every packet and SLOT_ERRORS
+  // must stay as they were.
+  localparam int EDGE_DELAYS = 6;
+  localparam int EDGE_PHASES = 3;
+
+  task automatic edge_resets(input int slot_time, inout int next);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [15:0] busy;
+    int          index;
+    int          trial;
+    if (next < slot_time * SLOT_TIME_SAMPLES) begin
+      guarded_send(next, slot_time * SLOT_TIME_SAMPLES, RATE_FULL);
+      next = slot_time * SLOT_TIME_SAMPLES;
+    end
+    repeat (256) @(posedge core_clk);
+    reg_read(REG_SLOT_ERRORS, errors_before);
+    check_start();
+    busy  = busy_channels(slot_time) | busy_channels(slot_time + 1);
+    trial = 0;
+    for (int round = 16; round < 255 && trial < EDGE_DELAYS * EDGE_PHASES; round += 12)
+      for (int c = 1; c < 15 && trial < EDGE_DELAYS * EDGE_PHASES; c++) begin
+        if (busy[c])
+          continue;
+        index = slot_time * SLOT_TIME_SAMPLES + round * 16 + c;
+        if (index < next + REAL_LEAD_SAMPLES)
+          continue;
+        guarded_send(next, index + 1 - REAL_LEAD_SAMPLES, RATE_FULL);
+        guarded_send(index + 1 - REAL_LEAD_SAMPLES, index + 1, RATE_REAL);
+        if (hung)
+          return;
+        repeat (trial % EDGE_DELAYS) @(posedge core_clk);
+        @(posedge core_clk);
+        if (trial >= EDGE_DELAYS)
+          #(core_period_ns * real'(trial / EDGE_DELAYS) / 4.0);
+        mark_damage(1'b1);
+        sample_reset_pulse(SAMPLE_RESET_CYCLES);
+        next = index + 1;
+        trial++;
+        break;
+      end
+    reg_read(REG_SLOT_ERRORS, errors_after);
+    if (errors_after != errors_before)
+      error($sformatf("SLOT_ERRORS went from %0d to %0d over resets that lost no slot start", errors_before, errors_after));
+    if (trial < EDGE_DELAYS * EDGE_PHASES)
+      error($sformatf("only %0d edge resets fitted in slot time %0d", trial, slot_time));
+    check_done("reset_sample edges", $sformatf("%0d resets 0, 1/4 and 1/2 period after the core_clk edge 1 to %0d cycles after a sample, SLOT_ERRORS %0d",
+               trial, EDGE_DELAYS, errors_after));
+  endtask
+
+  task automatic check_sample_pass(input string name);
+    logic [31:0] status;
+    check_start();
+    if (hung)
+      error("smp_ready stayed low, the block stopped taking samples");
+    check_done({name, " ready"}, $sformatf("%0d samples taken", samples_sent));
+    check_start();
+    reg_read(REG_STATUS, status);
+    if (status != 0)
+      error($sformatf("STATUS reads 0x%08h after the sample resets", status));
+    reg_read(REG_SLOT_TIME, status);
+    if (longint'(status) - slot_time_base != sample_count / SLOT_TIME_SAMPLES)
+      error($sformatf("SLOT_TIME advanced by %0d, expected %0d", longint'(status) - slot_time_base,
+                      sample_count / SLOT_TIME_SAMPLES));
+    check_done({name, " status"}, "STATUS back to 0, one slot time ended for every 4,096 samples");
+    close_pass(name);
+    check_status(name, -1);
+    $display("NOTE    %0d of %0d packets have no part in a damaged slot and must be exact", undisturbed_packets(), packet_count);
+  endtask
+
+  // Resets on the light case at core_clk edges in slot time 3, across the
+  // end of slot time 4, and with round 0 of slot time 6 in the FIFO. Then a
+  // reset in the last part of a packet, on the case of its own.
   task automatic run_reset_sample();
     logic [31:0] status;
-    int          slot_time;
     int          split;
-    int          kept;
+    int          next;
+    int          last_part;
+    logic [15:0] seed;
     load_case("light");
-
-    // packets that touch the disturbed slot time may differ or be lost
-    slot_time = 3;
-    split     = slot_time * SLOT_TIME_SAMPLES + SLOT_TIME_SAMPLES / 2;
-    if (split >= sample_count)
-      fail("reset_sample: the light case is too short");
-    kept = 0;
-    for (int p = 0; p < packet_count; p++) begin
-      disturbed[p] = slot_first(p) <= slot_time && slot_time <= slot_last(p);
-      kept += disturbed[p] ? 0 : 1;
-    end
-
+    clear_damage();
+    hung          = 1'b0;
+    samples_abort = 1'b0;
     open_pass();
-    send_samples(0, split, RATE_FULL);
+    if (7 * SLOT_TIME_SAMPLES >= sample_count)
+      fail("reset_sample: the light case is too short");
 
-    // assert between edges, while the last samples cross the FIFO
+    // resets that lose at most one sample of a free channel
+    next = 0;
+    edge_resets(3, next);
+
+    // Across the end of slot time 4, asserted between edges while the FIFO
+    // is full, up to the slot start that opens the last part of the first
+    // candidate's first packet.
+    seed = '0;
+    for (int w = write_count - 1; w >= 0; w--)
+      if (write_address(w) == REG_CAND_SEED)
+        seed = write_data(w)[15:0];
+    split = 5 * SLOT_TIME_SAMPLES + int'(fragment_channel(seed, 3)) + 1;
+    guarded_send(next, split, RATE_FULL);
     check_start();
     #(7.0);
+    mark_damage(1'b0);
     sample_rst_n = 1'b0;
     fork
       repeat (10) begin
@@ -1875,20 +2385,37 @@ module bdet_tb;
       error($sformatf("sample offered at release taken at sample edge %0d, limit %0d", sample_edges, SAMPLE_AFTER_RESET));
     check_done("reset_sample release", $sformatf("sample taken at sample edge %0d", sample_edges));
 
-    send_samples(split + 1, sample_count, RATE_FULL);
+    // slot starts of slot time 6 still in the FIFO
+    guarded_send(split + 1, 6 * SLOT_TIME_SAMPLES + 17, RATE_FULL);
+    if (!hung) begin
+      mark_damage(1'b0);
+      sample_reset_pulse(SAMPLE_RESET_CYCLES);
+    end
+    guarded_send(6 * SLOT_TIME_SAMPLES + 17, sample_count, RATE_FULL);
     drain();
-    check_start();
-    reg_read(REG_STATUS, status);
-    if (status != 0)
-      error($sformatf("STATUS reads 0x%08h after the sample reset", status));
-    reg_read(REG_SLOT_TIME, status);
-    if (longint'(status) - slot_time_base != sample_count / SLOT_TIME_SAMPLES)
-      error($sformatf("SLOT_TIME advanced by %0d, expected %0d", longint'(status) - slot_time_base,
-                      sample_count / SLOT_TIME_SAMPLES));
-    check_done("reset_sample status", "STATUS back to 0, one slot time ended for every 4,096 samples");
-    close_pass("reset_sample");
-    check_status("reset_sample", -1);
-    $display("NOTE    %0d of %0d packets lie clear of slot time %0d and must be exact", kept, packet_count, slot_time);
+    check_sample_pass("reset_sample");
+
+    // the last part of packet 0 cut in round 20
+    start_up();
+    load_case("sample_reset");
+    clear_damage();
+    hung          = 1'b0;
+    samples_abort = 1'b0;
+    open_pass();
+    seed = '0;
+    for (int w = 0; w < write_count; w++)
+      if (write_address(w) == REG_CAND_SEED)
+        seed = write_data(w)[15:0];
+    last_part = slot_last(expect_order[int'(expect_word(0, 0)[4:0])][0]);
+    split = last_part * SLOT_TIME_SAMPLES + 20 * 16 + int'(fragment_channel(seed, 3));
+    guarded_send(0, split + 1 - REAL_LEAD_SAMPLES, RATE_FULL);
+    guarded_send(split + 1 - REAL_LEAD_SAMPLES, split + 1, RATE_REAL);
+    mark_damage(1'b1);
+    sample_reset_pulse(SAMPLE_RESET_CYCLES);
+    $display("NOTE    sample reset after sample %0d, channel %0d of slot time %0d", split, split % 16, last_part);
+    guarded_send(split + 1, sample_count, RATE_FULL);
+    drain();
+    check_sample_pass("sample_reset");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2374,6 +2901,10 @@ module bdet_tb;
       test_name = "workload";
     if ($value$plusargs("rate=%d", rate_override) == 0)
       rate_override = -1;
+    if ($value$plusargs("core_entry_edge=%d", core_entry_edge) == 0)
+      core_entry_edge = 2;
+    if ($value$plusargs("core_leave_edge=%d", core_leave_edge) == 0)
+      core_leave_edge = 2;
     case (test_name)
       "workload", "overload":                     cycle_limit = 3_000_000;
       "idle":                                     cycle_limit = 1_000_000;
@@ -2389,7 +2920,7 @@ module bdet_tb;
       "workload":         run_workload();
       "idle":             run_idle();
       "overload":         run_overload();
-      "offsets":          begin load_case("offsets");      full_pass("offsets", RATE_FULL, 8'h00);      end
+      "offsets":          run_offsets();
       "collisions":       begin load_case("collisions");   full_pass("collisions", RATE_FULL, 8'h00);   end
       "rewrite":          run_rewrite();
       "back_to_back":     run_back_to_back();
