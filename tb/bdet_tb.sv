@@ -2261,13 +2261,14 @@ module bdet_tb;
   // quarter or half period after it, 1 to 6 core cycles after a sample is
   // taken. The sample lies on a channel that no candidate claims in its slot
   // time or the next, and on no slot start, so every packet and SLOT_ERRORS
-  // must stay as they were.
+  // must stay as they were, and no slot time may end early.
   localparam int EDGE_DELAYS = 6;
   localparam int EDGE_PHASES = 3;
 
   task automatic edge_resets(input int slot_time, inout int next);
     logic [31:0] errors_before;
     logic [31:0] errors_after;
+    logic [31:0] slot_now;
     logic [15:0] busy;
     int          index;
     int          trial;
@@ -2301,13 +2302,17 @@ module bdet_tb;
         trial++;
         break;
       end
+    repeat (256) @(posedge core_clk);
     reg_read(REG_SLOT_ERRORS, errors_after);
     if (errors_after != errors_before)
       error($sformatf("SLOT_ERRORS went from %0d to %0d over resets that lost no slot start", errors_before, errors_after));
+    reg_read(REG_SLOT_TIME, slot_now);
+    if (longint'(slot_now) - slot_time_base != slot_time)
+      error($sformatf("SLOT_TIME advanced by %0d inside slot time %0d", longint'(slot_now) - slot_time_base, slot_time));
     if (trial < EDGE_DELAYS * EDGE_PHASES)
       error($sformatf("only %0d edge resets fitted in slot time %0d", trial, slot_time));
-    check_done("reset_sample edges", $sformatf("%0d resets 0, 1/4 and 1/2 period after the core_clk edge 1 to %0d cycles after a sample, SLOT_ERRORS %0d",
-               trial, EDGE_DELAYS, errors_after));
+    check_done("reset_sample edges", $sformatf("%0d resets 0, 1/4 and 1/2 period after the core_clk edge 1 to %0d cycles after a sample, SLOT_ERRORS %0d, SLOT_TIME %0d",
+               trial, EDGE_DELAYS, errors_after, longint'(slot_now) - slot_time_base));
   endtask
 
   task automatic check_sample_pass(input string name);
