@@ -89,7 +89,7 @@ Address  Name                Access  Reset          Fields
 =======  ==================  ======  =============  ========================================================
 0x000    ID                  RO      0x4244_0100    block identifier and version
 0x004    MARGIN              RW      0x0000_0040    [15:0] collision margin
-0x008    STATUS              RO      (see below)    [0] core in reset, [1] sample domain in reset,
+0x008    STATUS              RO      (see below)    [0] reads 0, [1] sample domain in reset,
                                                     [2] candidate command pending
 0x010    CAND_SEED           RW      0              [15:0] hop seed
 0x014    CAND_OFFSET         RW      0              [7:0] slot offset o
@@ -106,14 +106,16 @@ Address  Name                Access  Reset          Fields
 0x058    CLAIMS_QUEUED       RO      0              claims pushed into the claim queue
 0x05C    SLOTS_COLLIDED      RO      0              collided slots
 0x060    SLOT_TIME           RO      0              slot times ended
-0x064    SLOT_ERRORS         RO      0              samples that found no open slot
+0x064    SLOT_ERRORS         RO      0              samples dropped because their channel has
+                                                    opened no slot since the core reset
 0x068    PACKETS_REBUILT     RO      0              packets sent with one data fragment rebuilt
 0x100    CAND_STATUS[0..31]  RO      0              at 0x100 + 4c: [15:0] best sum, [21:16] best
                                                     hypothesis, [22] active, [24:23] fragment,
                                                     [25] packet parity
 =======  ==================  ======  =============  ========================================================
 
-STATUS reads 0 while all three domains run. STATUS[1] is the reset of the
+STATUS reads 0 while all three domains run. No request is taken while the
+core is in reset, so STATUS[0] always reads 0. STATUS[1] is the reset of the
 sample FIFO's write side seen through a two-stage core_clk synchronizer. It
 rises on the second or third core_clk edge after the write side enters reset
 and falls on the second or third edge after it leaves reset (section 1.1), so

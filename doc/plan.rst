@@ -421,7 +421,8 @@ previous fragment, the fragment number, the packet parity and a flag that the
 previous fragment has a part 1 in this slot time.
 
 A candidate write (section 6) loads the staged values and arms the candidate.
-The slot time ends after the pushes of a close of channel 15, which the slot
+An armed candidate is not active and makes no claims, so a write stops an
+active candidate's claims at once. The slot time ends after the pushes of a close of channel 15, which the slot
 writer makes only as the last close of a slot time (section 4.2). At the end
 of the slot time an armed candidate becomes active with the seed as hop
 state, fragment 0, parity 0 and no previous fragment. An active candidate
@@ -429,6 +430,8 @@ at the end of the slot time moves its current channel to the previous one,
 steps its state four times, takes the new channel, counts its fragment up
 (flipping the parity after fragment 3) and marks the previous fragment as
 having a part 1 when o is not 0. A write with enable = 0 stops the candidate.
+The slot time that a core reset cuts does not end in the core, so a
+candidate written in it becomes active at the end of the following slot time.
 
 The claim match compares, in one cycle, the closing channel with every active
 candidate's previous channel (when the previous fragment has a part 1) and its
@@ -556,14 +559,17 @@ Slot writer         all slots closed, no channel open   no effect               
                                                                                             (section 4.2)
 Candidate table     all candidates stopped              no command taken while the AXI      no effect
                                                         slave is in reset; a command
-                                                        toggled by the reset is ignored
+                                                        toggled by the reset is ignored,
+                                                        and one that the core has not
+                                                        yet taken is dropped
 Claim queue, lanes  emptied                             no effect                           no effect
 Combiner, demod     emptied, flags cleared              erases with MARGIN back at 0x0040   no effect
 Decoder, output     emptied; pkt_valid low, a packet    no effect                           no effect
                     in flight is cut short
 AXI slave           takes no request from the edges of  registers to reset values, no       no effect
                     section 2.2 until the core leaves   request taken
-                    reset; a pending command completes
+                    reset; a pending command is
+                    answered OKAY and has no effect
 Counters            cleared                             no effect                           no effect
 ==================  ==================================  ==================================  ==================================
 
