@@ -217,15 +217,45 @@ to its 15-bit accumulators. At the end of the pass the metric of the part is
 The combiner keeps, for every candidate, a 16-bit metric sum for each of the
 64 hypotheses in the COMB memory, and the running best hypothesis and its sum.
 A test of part 0 of fragment 0 starts a new packet: its 64 metrics are stored,
-not added, and the running best is reset to hypothesis 0 with sum 0 before its
-first pass. Every other test adds its metrics, saturating at 65,535. After
-each pass the highest new sum of the pass (the lowest hypothesis on a tie)
-replaces the running best when it is strictly greater than the best's sum,
-after the best's own sum has been updated if it was in the pass. The
-hypothesis of a test is the running best after its last pass.
+not added. Every other test adds its metrics, saturating at 65,535. Every
+test is scored except the held tests below. The running best is reset to
+hypothesis 0 with sum 0 before the first pass of the packet's first scored
+test. After each pass of a scored test the highest new sum of the pass (the
+lowest hypothesis on a tie) replaces the running best when it is strictly
+greater than the best's sum, after the best's own sum has been updated if it
+was in the pass. The hypothesis of a test is the running best after its last
+pass.
 
 A packet's sums therefore restart with each packet, so a 16-bit word never
 holds more than eight parts (at most 8 x 4,318 = 34,544).
+
+Part 0 holds fewer than three pilots when o >= 224, and pilot 0 alone when
+o >= 240. Pilot 0 is symbol 0, where P(0) = 0 for every hypothesis, so all 64
+metrics of a part with pilot 0 alone are equal, and two pilots choose only
+weakly. The packet's first scored test is therefore part 0 or part 1 of
+fragment 0, as listed in the following table. A burst has a best of its own
+once one of its scored tests has ended after the candidate write or core
+reset. A test that a candidate write overtakes (section 4.6) does not count.
+
+=============  ==================  =====================  =======================
+Offset         Best of its own     First scored test      Hypothesis of the held
+                                                          tests
+=============  ==================  =====================  =======================
+0 to 223       either              part 0 of fragment 0   none held
+224 to 239     no                  part 0 of fragment 0   none held
+224 to 239     yes                 part 1 of fragment 0   running best
+240 to 255     no                  part 1 of fragment 0   hypothesis 40
+240 to 255     yes                 part 1 of fragment 0   running best
+=============  ==================  =====================  =======================
+
+When the first scored test is part 1 of fragment 0, every test of the
+candidate from part 0 of fragment 0 up to it is held. This includes part 0
+of fragment 1 when its slot closes first. A held test stores or adds its sums
+like any other test but leaves the running best as it is. Hypothesis 40
+(fi 8, ri 2) is the centre of the grid, so the first packet after a
+candidate write at o >= 240 is received only when the burst lies within
+three frequency steps of Fc (fi 5 to 11). The held tests of every later
+packet take the best that the previous packet left.
 
 3.9 Collisions
 --------------
@@ -391,6 +421,15 @@ and no forwarding is needed. After the last lane result it adds (cycle 1),
 compares (cycle 2) and updates the best (cycle 3), and then writes the words
 back. An assertion checks that the best is updated within 5 cycles of the last
 lane result. The hypothesis of each test is written back into its queue entry.
+
+The lane sequencer marks each claim with o >= 224 and o >= 240, and at the
+end of a test's first pass the combiner decides whether the test is held
+(section 3.8). For this it keeps two flags a candidate, which a candidate
+write and a core reset clear: the burst has a best of its own, and the
+running best is held until part 1 of fragment 0. A held test keeps its
+passes out of the compare, so cycle 3 passes on the running best, or
+hypothesis 40, unchanged and writes no best. A test whose candidate is
+written while it runs changes neither flag.
 
 4.7 Demodulator
 ---------------

@@ -26,6 +26,9 @@ FREQUENCY_STEP = 1 << 15
 RATE_STEP = 64
 SUM_LIMIT = 65535
 MARGIN_RESET = 64
+SHORT_OFFSET = 224
+SINGLE_OFFSET = 240
+CENTRE_HYPOTHESIS = 8 | (2 << 4)
 
 PILOT_I = 0x16A3C
 PILOT_Q = 0x0D59B
@@ -300,6 +303,8 @@ class Candidate:
     best_hypothesis: int = 0
     best_sum: int = 0
     best_timed: bool = False
+    best_own: bool = False
+    held: bool = False
     flags: list = field(default_factory=lambda: [[False] * 4 for _ in range(2)])
     owner: int = 0
     store: np.ndarray = field(default_factory=lambda: np.zeros((4, FRAGMENT_BITS), dtype=np.uint8))
@@ -371,6 +376,8 @@ class Receiver:
         candidate.flags = [[False] * 4 for _ in range(2)]
         candidate.owner = 0
         candidate.waiting = []
+        candidate.best_own = False
+        candidate.held = False
 
     # ------------------------------------------------------------------------
     # Slot close and claim match
@@ -495,7 +502,26 @@ class Receiver:
     def combine(self, claim, metrics):
         candidate = self.candidates[claim.candidate]
         restart = claim.fragment == 0 and claim.part == 0
+        fragment0_part1 = claim.fragment == 0 and claim.part == 1
+
+        # A part 0 of fewer than three pilots cannot choose a hypothesis, so
+        # its packet may score from part 1 of fragment 0, and the held tests
+        # before that leave the running best as it is.
         if restart:
+            late = (candidate.offset >= SHORT_OFFSET
+                    and (candidate.offset >= SINGLE_OFFSET or candidate.best_own))
+            reset = not late
+            hold = late
+            candidate.held = late
+        elif fragment0_part1:
+            reset = candidate.held
+            hold = False
+            candidate.held = False
+        else:
+            reset = False
+            hold = candidate.held
+
+        if reset:
             candidate.best_hypothesis = 0
             candidate.best_sum = 0
             candidate.best_timed = False
@@ -507,12 +533,17 @@ class Receiver:
                     candidate.sums[h] = metrics[h]
                 else:
                     candidate.sums[h] = min(candidate.sums[h] + metrics[h], SUM_LIMIT)
+            if hold:
+                continue
             winner = max(hypotheses, key=lambda h: (candidate.sums[h], -h))
             if candidate.best_hypothesis in hypotheses:
                 candidate.best_sum = int(candidate.sums[candidate.best_hypothesis])
             if candidate.sums[winner] > candidate.best_sum:
                 candidate.best_hypothesis = winner
                 candidate.best_sum = int(candidate.sums[winner])
+        if hold:
+            return candidate.best_hypothesis if candidate.best_own else CENTRE_HYPOTHESIS
+        candidate.best_own = True
         return candidate.best_hypothesis
 
     def erase(self, claim):

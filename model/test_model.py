@@ -46,6 +46,53 @@ def test_clean_burst_decodes():
         assert receiver.packets[0].words[1:] == expected
 
 
+def two_packets(offset, seed, bin_index, amplitude, noise, rng_seed, rate_index=None):
+    """Two packets of one burst from the slot time after its candidate write,
+    with their payload words as sent."""
+    rng = np.random.default_rng(rng_seed)
+    slot_times = 11
+    signal = np.zeros((model.CHANNELS, slot_times * model.SLOT_SAMPLES), dtype=complex)
+    packets = [model.make_packet(rng) for _ in range(2)]
+    freq_center = int(rng.integers(-6, 6)) << 20
+    rate_center = int(rng.integers(-1500, 1500))
+    drawn_rate_index = int(rng.integers(0, 4))
+    if rate_index is None:
+        rate_index = drawn_rate_index
+    frequency = freq_center + (bin_index - 8) * model.FREQUENCY_STEP
+    rate = rate_center + (rate_index - 2) * model.RATE_STEP
+    burst = model.Burst(3, seed, offset, freq_center, rate_center, 1, amplitude, packets,
+                        [frequency] * 2, [rate] * 2)
+    model.add_burst(signal, burst, rng)
+    sample_i, sample_q = model.quantize(signal, noise, rng)
+    writes = model.candidate_writes(300, 3, seed, offset, freq_center, rate_center)
+    receiver = model.Receiver(sample_i, sample_q, writes).run()
+    sent = []
+    for packet in packets:
+        words = []
+        for f in range(3):
+            words += model.bits_to_words(packet[f])
+        sent.append(words)
+    return sent, receiver
+
+
+def test_single_pilot_first_part():
+    # Part 0 holds pilot 0 alone, where all 64 metrics are equal. The burst
+    # lies at the centre hypothesis, which both packets must take there,
+    # although fragment 1 closes ahead of fragment 0's part 1.
+    sent, receiver = two_packets(241, 0xCC42, 8, 45.0, 0.0, 3, rate_index=2)
+    assert receiver.counts["PACKETS_CRC_FAILED"] == 0
+    assert [packet.words[1:] for packet in receiver.packets] == sent
+
+
+def test_two_pilot_first_part():
+    # Part 0 holds pilots 0 and 16 and a weak burst. The first packet's part
+    # chooses its own hypothesis, and the second packet's takes the running
+    # best that the first packet left.
+    sent, receiver = two_packets(230, 0x89C5, 7, 10.0, 2.0, 6)
+    assert receiver.counts["PACKETS_CRC_FAILED"] == 0
+    assert [packet.words[1:] for packet in receiver.packets] == sent
+
+
 def reference_bits(symbols, y_re, y_im):
     """Sliced bits of one part, with the phase reference taken pilot by pilot."""
     pilots = [(symbol, j) for j, symbol in enumerate(model.PILOT_SYMBOLS) if symbol in symbols]

@@ -31,6 +31,8 @@ module bdet_combiner
   input  logic                 claim_last,
   input  logic [7:0]           claim_seq,
   input  logic                 claim_written,
+  input  logic                 claim_short,
+  input  logic                 claim_single,
   output logic                 comb_idle,
 
   // lane results
@@ -63,6 +65,7 @@ module bdet_combiner
 
   localparam logic [6:0] LANE_COUNT = 7'(LANES);
   localparam int         GROUPS     = (LANES + 3) / 4;
+  localparam logic [5:0] CENTRE_HYP = 6'd40;
 
   // ==========================================================================
   // Control state, on the free-running clock
@@ -100,6 +103,8 @@ module bdet_combiner
   logic       read_slot_last;
   logic [7:0] read_seq;
   logic       read_written;
+  logic       read_short;
+  logic       read_single;
   logic [5:0] read_base;
   logic       read_first;
   logic       read_last;
@@ -115,6 +120,9 @@ module bdet_combiner
   logic [5:0] combine_base;
   logic       combine_first;
   logic       combine_last;
+  logic       combine_reset;
+  logic       combine_hold;
+  logic       combine_own;
 
   // claim at its end
   logic [4:0] end_cand;
@@ -272,6 +280,57 @@ module bdet_combiner
   );
 
   // ==========================================================================
+  // Running best restart
+  // ==========================================================================
+
+  // A part 0 of fewer than three pilots (o >= 224) cannot choose a
+  // hypothesis, so its packet may restart the running best at part 1 of
+  // fragment 0 instead (best_held until then). The tests in between leave
+  // the best alone and take it, or the centre hypothesis while the burst
+  // has no best of its own (best_own low).
+  logic [CANDIDATES-1:0] best_held;
+  logic [CANDIDATES-1:0] best_own;
+  logic                  start_restart;
+  logic                  start_part1;
+  logic                  start_late;
+  logic                  start_reset;
+  logic                  start_hold;
+  logic                  start_written;
+  logic                  start_go;
+  logic                  own_go;
+
+  assign start_restart = ~read_part & (read_frag == 2'd0);
+  assign start_part1   = read_part & (read_frag == 2'd0);
+  assign start_late    = read_short & (read_single | best_own[read_cand]);
+  assign start_reset   = start_restart ? ~start_late : (start_part1 & best_held[read_cand]);
+  assign start_hold    = start_restart ? start_late : (~start_part1 & best_held[read_cand]);
+  assign start_written = read_written | (cand_write & (cand_write_index == read_cand));
+  assign start_go      = pass_close & read_first & ~start_written & (start_restart | start_part1);
+  assign own_go        = stage_update & combine_last & ~combine_hold & ~combine_written &
+                         ~(cand_write & (cand_write_index == combine_cand));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_held <= '0;
+      best_own  <= '0;
+    end else begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (cand_write && cand_write_index == 5'(c)) begin
+          best_held[c] <= 1'b0;
+          best_own[c]  <= 1'b0;
+        end else begin
+          if (start_go && read_cand == 5'(c)) begin
+            best_held[c] <= start_restart & start_late;
+          end
+          if (own_go && combine_cand == 5'(c)) begin
+            best_own[c] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pass descriptors
   // ==========================================================================
 
@@ -286,6 +345,8 @@ module bdet_combiner
       read_slot_last    <= 1'b0;
       read_seq          <= '0;
       read_written      <= 1'b0;
+      read_short        <= 1'b0;
+      read_single       <= 1'b0;
       read_base         <= '0;
       read_first        <= 1'b0;
       read_last         <= 1'b0;
@@ -301,6 +362,9 @@ module bdet_combiner
       combine_base      <= '0;
       combine_first     <= 1'b0;
       combine_last      <= 1'b0;
+      combine_reset     <= 1'b0;
+      combine_hold      <= 1'b0;
+      combine_own       <= 1'b0;
     end else begin
       if (pass_open) begin
         read_index     <= claim_index;
@@ -312,6 +376,8 @@ module bdet_combiner
         read_slot_last <= claim_last;
         read_seq       <= claim_seq;
         read_written   <= claim_written | (cand_write & (cand_write_index == claim_cand));
+        read_short     <= claim_short;
+        read_single    <= claim_single;
         read_base      <= 6'(pass_number * LANES);
         read_first     <= pass_number == 3'd0;
         read_last      <= pass_number == 3'((HYPOTHESES + LANES - 1) / LANES - 1);
@@ -332,6 +398,11 @@ module bdet_combiner
         combine_base      <= read_base;
         combine_first     <= read_first;
         combine_last      <= read_last;
+        if (read_first) begin
+          combine_reset <= start_reset;
+          combine_hold  <= start_hold;
+          combine_own   <= best_own[read_cand];
+        end
       end else if (cand_write && cand_write_index == combine_cand) begin
         combine_written <= 1'b1;
       end
@@ -369,6 +440,7 @@ module bdet_combiner
   logic [LANES-1:0] lane_mask;
   logic        restart;
   logic        restart_first;
+  logic [5:0]  first_hyp;
   logic [5:0]  best_hyp [CANDIDATES];
   logic [15:0] best_sum [CANDIDATES];
   logic [5:0]  held_hyp;
@@ -379,11 +451,24 @@ module bdet_combiner
 
   // part 0 of fragment 0 opens a packet, so its sums are stored, not added
   assign restart       = ~combine_part & (combine_frag == 2'd0);
-  assign restart_first = restart & combine_first;
+  assign restart_first = combine_reset & combine_first;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       metric[l] = result_metric[13*l +: 13];
+    end
+  end
+
+  // A held test keeps the running best, or the centre hypothesis while the
+  // burst has no best of its own, and its groups are kept out of the compare
+  // so that cycle 3 hands that hypothesis on unchanged.
+  always_comb begin
+    if (restart_first) begin
+      first_hyp = 6'd0;
+    end else if (combine_hold && !combine_own) begin
+      first_hyp = CENTRE_HYP;
+    end else begin
+      first_hyp = best_hyp[combine_cand];
     end
   end
 
@@ -408,7 +493,7 @@ module bdet_combiner
         end
       end
       lane_mask <= result_valid;
-      held_hyp  <= restart_first ? 6'd0 : best_hyp[combine_cand];
+      held_hyp  <= first_hyp;
       held_sum  <= restart_first ? 16'd0 : best_sum[combine_cand];
     end else if (stage_max) begin
       held_sum <= best_in_pass ? best_new_sum : held_sum;
@@ -532,7 +617,7 @@ module bdet_combiner
     end else if (stage_max) begin
       pass_raw <= held_raw_max;
       for (int g = 0; g < GROUPS; g++) begin
-        top_group_valid[g] <= group_valid[g];
+        top_group_valid[g] <= group_valid[g] & ~combine_hold;
         top_group_sum[g]   <= group_sum[g];
         top_group_hyp[g]   <= combine_base + 6'(group_lane[g]);
       end
@@ -591,8 +676,10 @@ module bdet_combiner
       end
       strength <= '0;
     end else if (stage_update) begin
-      best_hyp[combine_cand] <= update_hyp;
-      best_sum[combine_cand] <= update_sum;
+      if (!combine_hold) begin
+        best_hyp[combine_cand] <= update_hyp;
+        best_sum[combine_cand] <= update_sum;
+      end
       if (combine_first || pass_raw > strength) begin
         strength <= pass_raw;
       end

@@ -98,6 +98,8 @@ module bdet_lane_array
   logic        claim_last;
   logic [7:0]  claim_seq;
   logic        claim_written;
+  logic        claim_short;
+  logic        claim_single;
   logic        comb_idle;
 
   // ==========================================================================
@@ -149,6 +151,8 @@ module bdet_lane_array
     .claim_last       (claim_last),
     .claim_seq        (claim_seq),
     .claim_written    (claim_written),
+    .claim_short      (claim_short),
+    .claim_single     (claim_single),
     .comb_idle        (comb_idle),
     .lane_busy_cycles (lane_busy_cycles)
   );
@@ -203,6 +207,8 @@ module bdet_lane_array
     .claim_last         (claim_last),
     .claim_seq          (claim_seq),
     .claim_written      (claim_written),
+    .claim_short        (claim_short),
+    .claim_single       (claim_single),
     .comb_idle          (comb_idle),
     .result_valid       (result_valid),
     .result_metric      (result_metric),

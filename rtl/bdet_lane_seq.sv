@@ -64,6 +64,8 @@ module bdet_lane_seq
   output logic        claim_last,
   output logic [7:0]  claim_seq,
   output logic        claim_written,
+  output logic        claim_short,
+  output logic        claim_single,
   input  logic        comb_idle,
 
   output logic [31:0] lane_busy_cycles
@@ -581,6 +583,8 @@ module bdet_lane_seq
   assign claim_last     = stale_valid ? take_claim.last : run_claim.last;
   assign claim_seq      = stale_valid ? take_claim.seq : run_claim.seq;
   assign claim_written  = run_written;
+  assign claim_short    = run_offset[7:5] == 3'b111;
+  assign claim_single   = run_offset[7:4] == 4'hF;
   assign pass_number    = run_pass;
 
   // --------------------------------------------------------------------------
