@@ -397,9 +397,16 @@ The queue holds 64 claims in push order. An entry stays until it has been
 tested, combined and demodulated. A candidate write marks every queued claim
 of that candidate stale. The lanes test entries in order. The demodulator
 takes the oldest tested entry that it may write (section 4.8), so a part that
-waits for the decoder never holds up the others. The queue counts the claims
-on each slot half, and a half is free when the count is 0. A push into a full
-queue is an error, which an assertion in the queue checks.
+waits for the decoder never holds up the others. All entries of one
+candidate and packet parity become writable together, so the parts of a
+packet are written in queue order, and the packet's last part, which hands
+the packet to the decoder, is written after all the others. The queue counts
+the claims on each slot half, and a half is free when the count is 0.
+
+The following are errors, which assertions check: a push into a full queue,
+a part marked demodulated while an older entry of its candidate and packet
+parity is neither done nor stale, and a packet handed to the decoder before
+all of its parts are written (four parts when o = 0, eight otherwise).
 
 4.5 Lane sequencer and lanes
 ----------------------------
@@ -435,10 +442,16 @@ written while it runs changes neither flag.
 ---------------
 
 The demodulator runs the two passes of section 3.10 on frame phase 1 of the
-slot buffer and writes the fragment store with byte enables. A stale entry is
-marked done without work. The stale flag is checked again before each write
-and before a packet is handed to the decoder, so a candidate write during a
-demodulation discards it.
+slot buffer and writes the fragment store with byte enables. It finds its
+next entry by a scan from the queue head, one entry a cycle, which takes the
+first tested entry that it may write and starts again at the head when it
+reaches an untested one. Any event that can make an entry writable also
+starts the scan again at the head: a release by the decoder, a candidate
+write and a change of the decoder's busy candidate. No entry is therefore
+taken ahead of an older writable one. A stale entry is marked done without
+work. The stale flag is checked again before each write and before a packet
+is handed to the decoder, so a candidate write during a demodulation
+discards it.
 
 4.8 Fragment store ownership
 ----------------------------

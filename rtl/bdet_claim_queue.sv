@@ -411,6 +411,21 @@ module bdet_claim_queue
   a_scan_one_hot : assert property (@(posedge clk) disable iff (!rst_n) scan_one_hot == 64'd1 << scan_index)
     else $error("claim queue: one-hot scan select differs from scan_index");
 
+  // Entries that are older than the one being marked done, of its
+  // candidate and packet parity, and still open. Read by the assertion only.
+  logic [QUEUE_DEPTH-1:0] order_open;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_order
+    assign order_open[e] = entry_valid[e] & ~entry_done[e] & ~entry_stale[e] &
+                           (entry_claim[e].cand == entry_claim[done_index].cand) &
+                           (entry_claim[e].parity == entry_claim[done_index].parity) &
+                           (6'(6'(e) - head[5:0]) < 6'(done_index - head[5:0]));
+  end
+
+  a_demod_order : assert property (@(posedge clk) disable iff (!rst_n)
+                                   !done_go || entry_stale[done_index] || order_open == '0)
+    else $error("claim queue: part demodulated ahead of an older part of its packet");
+
   a_scan_copy : assert property (@(posedge clk) disable iff (!rst_n) scan_entry == entries[$past(scan_index)])
     else $error("claim queue: scan register differs from its entry");
 

@@ -164,6 +164,7 @@ module bdet_demod
   logic                  eligible;
   logic                  take;
   logic [5:0]            next_pointer;
+  logic                  rescan;
 
   // The queue registers the entry at scan_index, and it is registered again
   // here before the take decision, so the entry at scan_pointer is decided on
@@ -192,8 +193,39 @@ module bdet_demod
   assign scan_stale   = scan_ready & ~scanned.done & scanned.stale;
   assign eligible     = (scanned.claim.parity == owner_parity[scan_cand]) &
                         ~(dec_busy & (dec_cand == scan_cand)) & ~handed_over[scan_cand];
-  assign take         = scanning & scan_decide & scan_ready & ~scanned.done & ~scanned.stale & eligible;
+  assign take         = scanning & scan_decide & scan_ready & ~scanned.done & ~scanned.stale & eligible & ~rescan;
   assign next_pointer = scanned_pointer + 6'd1;
+
+  // --------------------------------------------------------------------------
+  // Rescan from the head
+  // --------------------------------------------------------------------------
+
+  // Every event that can make a candidate's entries eligible restarts the
+  // scan at the head, so the oldest eligible entry is always taken first
+  // and no part of a packet is written ahead of an older one. A release or
+  // a candidate write changes owner_parity and handed_over at the next
+  // edge and is acted on then. A change of the decoder's busy term shows in
+  // eligible at once, so it is compared against its copy of the last cycle
+  // and blocks the take in the same cycle.
+  logic       release_seen;
+  logic       busy_seen;
+  logic [4:0] busy_cand_seen;
+  logic       decoder_moved;
+
+  always_ff @(posedge demod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_seen   <= 1'b0;
+      busy_seen      <= 1'b0;
+      busy_cand_seen <= '0;
+    end else begin
+      release_seen   <= dec_release | cand_write;
+      busy_seen      <= dec_busy;
+      busy_cand_seen <= dec_cand;
+    end
+  end
+
+  assign decoder_moved = (dec_busy != busy_seen) | (dec_busy & (dec_cand != busy_cand_seen));
+  assign rescan        = release_seen | decoder_moved;
 
   // ==========================================================================
   // Claim under work
@@ -255,7 +287,9 @@ module bdet_demod
     scan_pointer_next = scan_pointer;
     case (1'b1)
       scanning: begin
-        if (!scan_decide) begin
+        if (rescan) begin
+          scan_pointer_next = head;
+        end else if (!scan_decide) begin
           scan_pointer_next = scan_pointer + 6'd1;
         end else if (!scan_ready) begin
           scan_pointer_next = head;
@@ -671,7 +705,10 @@ module bdet_demod
         scanning: begin
           fetch_valid <= 1'b1;
           scan_decide <= fetch_valid;
-          if (scan_decide) begin
+          if (rescan) begin
+            fetch_valid <= 1'b0;
+            scan_decide <= 1'b0;
+          end else if (scan_decide) begin
             if (!scan_ready) begin
               fetch_valid <= 1'b0;
               scan_decide <= 1'b0;
@@ -913,5 +950,39 @@ module bdet_demod
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Parts written of each candidate's owner packet, read by the assertion
+  // only and removed in synthesis. The last part is checked in REQUEST,
+  // before its own FINISH.
+  logic [CANDIDATES-1:0][7:0] parts_written;
+  logic [7:0]                 part_bit;
+  logic [7:0]                 parts_needed;
+
+  assign part_bit     = 8'd1 << {frag, part};
+  assign parts_needed = (offset == 8'd0) ? 8'h55 : 8'hFF;
+
+  always_ff @(posedge demod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parts_written <= '0;
+    end else begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (cand_write && cand_write_index == 5'(c)) begin
+          parts_written[c] <= '0;
+        end else if (request_go && cand == 5'(c)) begin
+          parts_written[c] <= '0;
+        end else if (finishing && !abort && !last_part && cand == 5'(c)) begin
+          parts_written[c] <= parts_written[c] | part_bit;
+        end
+      end
+    end
+  end
+
+  a_packet_whole : assert property (@(posedge clk) disable iff (!rst_n)
+                                    !request_go || (parts_written[cand] | part_bit) == parts_needed)
+    else $error("demodulator: packet handed to the decoder before all its parts are written");
 
 endmodule
