@@ -65,8 +65,9 @@ S1   serious   A new packet's fragment 0, queued ahead of the  Claims stay in th
 S2   serious   The saved boundary byte is replaced by the      Two saved bytes a candidate, chosen by the        ``offsets`` (offset 130, next fragment on a
                next fragment's when channels close out of      fragment's low bit                                lower channel)
                fragment order
-S3   serious   Metric sums are never restarted, so 16-bit      Sums and the running best restart at part 0 of    ``back_to_back`` (three packets, header
-               words overflow after about 16 packets           fragment 0                                        hypothesis and CAND_STATUS sums)
+S3   serious   Metric sums are never restarted, so 16-bit      Sums restart at part 0 of fragment 0, and the     ``back_to_back`` (three packets, header
+               words overflow after about 16 packets           running best at the packet's first test that      hypothesis and CAND_STATUS sums)
+                                                               can choose (specification section 3.8)
 S4   serious   A collision on the next packet's fragment 0     Erasure flags for each packet parity              ``collisions`` (packet waiting while the next
                changes the flags of the packet still waiting                                                     fragment 0 collides)
 S5   serious   A demodulation under way survives a candidate   Stale flag checked before each fragment write     ``rewrite``

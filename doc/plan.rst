@@ -253,8 +253,12 @@ greater than the best's sum, after the best's own sum has been updated if it
 was in the pass. The hypothesis of a test is the running best after its last
 pass.
 
-A packet's sums therefore restart with each packet, so a 16-bit word never
-holds more than eight parts (at most 8 x 4,318 = 34,544).
+A packet's sums restart with each packet. Claims are tested in queue order,
+so when the next packet's part 0 of fragment 0 closes before the last
+fragment's part 1, that part adds into the sums that the new packet has just
+restarted. Below o = 224 it also takes its hypothesis from them, and from
+224 up it is a held test (below). A 16-bit word therefore holds
+at most nine parts (9 x 4,318 = 38,862).
 
 Part 0 holds fewer than three pilots when o >= 224, and pilot 0 alone when
 o >= 240. Pilot 0 is symbol 0, where P(0) = 0 for every hypothesis, so all 64
