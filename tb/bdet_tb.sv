@@ -59,20 +59,13 @@ module bdet_tb;
   localparam real SAMPLE_PHASE_NS  = 3.3;
   localparam real DRIVE_NS         = 1.0;
 
-  // Latest acceptance of a request offered when a reset pin is released, in
-  // edges of the port's clock. After a core reset the AXI slave sees the
-  // synchronized reset directly (two core cycles), then sets its ready
-  // register and takes the read. The sample port adds two stages into the
-  // sample domain. After a sample reset the read side, with its two core_clk
-  // stages, is out of reset before the write side.
-  localparam int AXI_AFTER_CORE_RESET    = 3;
-  localparam int SAMPLE_AFTER_CORE_RESET = 5;
-  localparam int SAMPLE_AFTER_RESET      = 4;
-  localparam int AXI_AFTER_AXI_RESET     = 8;
+  // A sample offered when sample_rst_n is released is taken on the fourth
+  // sample_clk edge, and one offered as the core leaves reset on the fourth
+  // sample_clk edge after that.
+  localparam int SAMPLE_AFTER_RESET = 4;
 
-  // A request offered once the core has left reset is taken by the second
-  // AXI edge, one for the ready register and one for the transfer.
-  localparam int AXI_AFTER_CORE_LEAVE    = 2;
+  // latest axi_clk edge that takes a read offered as axi_rst_n is released
+  localparam int AXI_AFTER_AXI_RESET = 8;
 
   // run limits in core cycles
   localparam longint REAL_SLOT_TIME_CYCLES = 151100;
@@ -613,58 +606,72 @@ module bdet_tb;
   // Reset views
   // ==========================================================================
 
-  // Edges of each clock since its reset pin fell or rose. The checks in reset
-  // start at the fourth edge after the pin falls, one edge after the
-  // synchronizer, and end at the second edge after it rises.
+  // Core reset edges: c1 is the first core_clk edge that samples core_rst_n
+  // low and r1 the first that samples it high. The counts are updated after
+  // every process of an edge has run, so every check on an edge sees the
+  // same values and adds the edge itself.
   int core_low_edges    = 0;
   int core_high_edges   = 0;
-  int axi_low_edges     = 0;
-  int axi_high_edges    = 0;
   int core_reset_length = 0;
-  int axi_reset_length  = 0;
   bit checks_on         = 1'b0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_low_edges++;
-      core_high_edges   = 0;
-      core_reset_length = core_low_edges;
+      core_low_edges    <= core_low_edges + 1;
+      core_high_edges   <= 0;
+      core_reset_length <= core_low_edges + 1;
     end else begin
-      core_high_edges++;
-      core_low_edges = 0;
+      core_high_edges <= core_high_edges + 1;
+      core_low_edges  <= 0;
     end
   end
 
-  always @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
-      axi_low_edges++;
-      axi_high_edges   = 0;
-      axi_reset_length = axi_low_edges;
-    end else begin
-      axi_high_edges++;
-      axi_low_edges = 0;
-    end
-  end
-
-  function automatic bit core_held();
-    return core_low_edges >= 4 || (core_reset_length >= 4 && core_high_edges <= 2);
+  // n at edge cn, else 0
+  function automatic int core_c_edge();
+    return core_rst_n ? 0 : core_low_edges + 1;
   endfunction
 
-  function automatic bit axi_held();
-    return axi_low_edges >= 4 || (axi_reset_length >= 4 && axi_high_edges <= 2);
+  // n at edge rn, else 0
+  function automatic int core_r_edge();
+    return core_rst_n ? core_high_edges + 1 : 0;
   endfunction
 
-  // The core enters reset on the core_clk edge that is the Nth to sample
-  // core_rst_n low and leaves it on the Mth to sample it high. N and M are
-  // +core_entry_edge and +core_leave_edge, 2 by default.
-  int      core_entry_edge  = 2;
-  int      core_leave_edge  = 2;
-  int      entry_low_edges  = 0;
-  int      entry_high_edges = 0;
-  bit      core_entered     = 1'b0;
-  realtime core_entry_time  = 0;
-  realtime core_leave_time  = 0;
-  int      entry_errors     = 0;
+  // The core enters reset on edge cN and leaves it on edge rM. N and M are
+  // +core_entry_edge and +core_leave_edge. The AXI port takes its last
+  // request two edges before the entry and its first four edges after the
+  // leave, on the later edge of each pair when c1 or r1 is not an AXI edge.
+  int core_entry_edge = 6;
+  int core_leave_edge = 6;
+
+  function automatic int last_accept_edge();
+    return core_entry_edge - 2;
+  endfunction
+
+  function automatic int first_accept_edge();
+    return core_leave_edge + 4;
+  endfunction
+
+  // pkt_valid low on every edge inside the core's reset
+  function automatic bit packet_closed();
+    return core_c_edge() > core_entry_edge
+        || (core_r_edge() > 0 && core_r_edge() <= core_leave_edge && core_reset_length >= core_entry_edge);
+  endfunction
+
+  // AXI readies low from the edge after the last acceptance up to the edge
+  // before the first
+  function automatic bit axi_closed_by_core();
+    return core_c_edge() > last_accept_edge()
+        || (core_r_edge() > 0 && core_r_edge() <= first_accept_edge() - 2 && core_reset_length >= core_entry_edge);
+  endfunction
+
+  int      entry_low_edges      = 0;
+  int      entry_high_edges     = 0;
+  bit      core_entered         = 1'b0;
+  realtime core_entry_time      = 0;
+  realtime core_leave_time      = 0;
+  realtime core_release_time    = 0;
+  bit      release_on_axi_edge  = 1'b0;
+  int      entry_errors         = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -677,6 +684,10 @@ module bdet_tb;
     end else begin
       entry_high_edges++;
       entry_low_edges = 0;
+      if (core_entered && entry_high_edges == 1) begin
+        core_release_time   = $realtime;
+        release_on_axi_edge = axi_clk;
+      end
       if (core_entered && entry_high_edges == core_leave_edge) begin
         core_entered    = 1'b0;
         core_leave_time = $realtime;
@@ -684,23 +695,55 @@ module bdet_tb;
     end
 
     // axi_clk is already high at a shared rising edge
-    if (checks_on && !test_mode && core_entered && axi_clk
+    if (checks_on && !test_mode && axi_clk && axi_closed_by_core()
         && ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready))) begin
       entry_errors++;
-      error($sformatf("AXI request taken %0.1f ns after the core entered reset (ar %0b, aw %0b, w %0b)",
-                      $realtime - core_entry_time, s_axi_arvalid && s_axi_arready,
+      error($sformatf("AXI request taken at core edge %s%0d of a core reset (ar %0b, aw %0b, w %0b)",
+                      core_rst_n ? "r" : "c", core_rst_n ? core_r_edge() : core_c_edge(), s_axi_arvalid && s_axi_arready,
                       s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready));
     end
   end
 
-  // no request taken while the core or the AXI domain is in reset
+  // index n of edge rn at a time on a core_clk edge after the last release
+  function automatic int release_edge(input realtime at);
+    return int'($floor((at - core_release_time) / core_period_ns + 0.5)) + 1;
+  endfunction
+
+  // the edge that takes a request held over the last core reset
+  function automatic int expected_first_accept();
+    return release_on_axi_edge ? first_accept_edge() - 1 : first_accept_edge();
+  endfunction
+
+  // AXI reset edges
+  int axi_low_edges    = 0;
+  int axi_high_edges   = 0;
+  int axi_reset_length = 0;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges   = 0;
+      axi_reset_length = axi_low_edges;
+    end else begin
+      axi_high_edges++;
+      axi_low_edges = 0;
+    end
+  end
+
+  function automatic bit axi_held();
+    return axi_low_edges >= 4 || (axi_reset_length >= 4 && axi_high_edges <= 2);
+  endfunction
+
+  // no request readied while the core or the AXI domain is in reset
   int reset_ready_errors = 0;
 
   // The window assumes the synchronizers, which test mode bypasses.
   always @(posedge axi_clk) begin
-    if (checks_on && !test_mode && (core_held() || axi_held()) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+    if (checks_on && !test_mode && (axi_closed_by_core() || axi_held()) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
       reset_ready_errors++;
-      error($sformatf("AXI ready high in reset (aw %0b, w %0b, ar %0b)", s_axi_awready, s_axi_wready, s_axi_arready));
+      error($sformatf("AXI ready high in reset at core edge %s%0d (aw %0b, w %0b, ar %0b)",
+                      core_rst_n ? "r" : "c", core_rst_n ? core_r_edge() : core_c_edge(),
+                      s_axi_awready, s_axi_wready, s_axi_arready));
     end
   end
 
@@ -722,18 +765,23 @@ module bdet_tb;
       ready_low_cycles <= ready_low_cycles + 1;
   end
 
-  // smp_ready is a sample_clk register, so it changes only on a sample_clk
-  // edge. The exceptions are the fall of sample_rst_n, which is asserted
-  // asynchronously, and test mode, which bypasses the synchronizers.
-  realtime sample_edge_time_seen   = -1.0;
-  realtime sample_reset_fall_time  = -1.0;
-  int      ready_edge_errors       = 0;
+  // smp_ready is a sample_clk register and changes on a sample_clk edge. It
+  // may also fall between edges at two events, the fall of sample_rst_n and
+  // the core_clk edge on which the core enters reset, because either reset
+  // clears the write side at once. Test mode bypasses the synchronizers.
+  realtime sample_edge_time_seen  = -1.0;
+  realtime sample_reset_fall_time = -1.0;
+  int      ready_edge_errors      = 0;
 
   always @(posedge sample_clk) sample_edge_time_seen = $realtime;
   always @(negedge sample_rst_n) sample_reset_fall_time = $realtime;
 
+  function automatic bit ready_fall_allowed();
+    return !smp_ready && ($realtime == sample_reset_fall_time || (core_entered && $realtime == core_entry_time));
+  endfunction
+
   always @(smp_ready) begin
-    if (checks_on && !test_mode && $realtime != sample_edge_time_seen && $realtime != sample_reset_fall_time) begin
+    if (checks_on && !test_mode && $realtime != sample_edge_time_seen && !ready_fall_allowed()) begin
       ready_edge_errors++;
       errors++;
       if (ready_edge_errors <= 12)
@@ -776,7 +824,8 @@ module bdet_tb;
   endtask
 
   // offer one sample now and count the sample_clk edges until it is taken
-  int sample_edges = 0;
+  int      sample_edges      = 0;
+  realtime sample_taken_time = 0;
 
   task automatic offer_sample(input int index);
     offer_word(sample_mem[1 + index][20:0]);
@@ -803,6 +852,7 @@ module bdet_tb;
       if (smp_ready || sample_edges > 1000)
         break;
     end
+    sample_taken_time = $realtime;
     samples_sent++;
     #(DRIVE_NS);
     smp_valid = 1'b0;
@@ -839,6 +889,12 @@ module bdet_tb;
   // time of a rising edge of sample_clk, counted from 1
   function automatic realtime sample_edge_time(input longint number);
     return SAMPLE_PHASE_NS + SAMPLE_PERIOD_NS / 2.0 + real'(number - 1) * SAMPLE_PERIOD_NS;
+  endfunction
+
+  // sample_clk edges after one time up to and including another
+  function automatic int sample_edges_between(input realtime from, input realtime to);
+    return int'($floor((to - SAMPLE_PHASE_NS - SAMPLE_PERIOD_NS / 2.0) / SAMPLE_PERIOD_NS + 0.0001))
+         - int'($floor((from - SAMPLE_PHASE_NS - SAMPLE_PERIOD_NS / 2.0) / SAMPLE_PERIOD_NS + 0.0001));
   endfunction
 
   // Samples are paced by a computed delay rather than by counting edges,
@@ -1030,16 +1086,18 @@ module bdet_tb;
 
   always @(posedge core_clk) begin
     if (checks_on) begin
-      // stable while valid and not ready
-      if (held_valid && !held_ready && core_low_edges == 0 && core_high_edges > 4) begin
+      // Stable while valid and not ready, up to the edge on which the core
+      // enters reset. The register clears after that edge close the port.
+      if (held_valid && !held_ready && !packet_closed()) begin
         if (!pkt_valid || pkt_data !== held_data || pkt_first !== held_first || pkt_last !== held_last) begin
           stability_errors++;
-          error("packet port changed while valid and not ready");
+          error($sformatf("packet port changed while valid and not ready%s",
+                          core_rst_n ? "" : $sformatf(", at core edge c%0d of a core reset", core_c_edge())));
         end
       end
 
       // quiet while the core is in reset
-      if (core_held()) begin
+      if (packet_closed()) begin
         if (pkt_valid) begin
           reset_valid_errors++;
           error("pkt_valid high while the core is in reset");
@@ -1639,7 +1697,7 @@ module bdet_tb;
   // Core reset in mid-traffic
   // --------------------------------------------------------------------------
 
-  localparam int     CUT_POINTS    = 3;
+  localparam int     CUT_POINTS    = 4;
   localparam int     FRAME_PHASES  = 4;
   localparam int     PASS_CYCLES   = 256;
   localparam longint PASS_WAIT     = 400000;
@@ -1676,9 +1734,9 @@ module bdet_tb;
   // --------------------------------------------------------------------------
 
   localparam int ENTRY_KINDS      = 3;
-  localparam int ENTRY_FIRST      = -3;
+  localparam int ENTRY_FIRST      = -8;
   localparam int ENTRY_LAST       = 11;
-  localparam int ENTRY_LEAD_EDGES = 2;
+  localparam int ENTRY_LEAD_EDGES = 6;
   localparam int ENTRY_HOLD       = 12;
   localparam int ENTRY_WAIT_EDGES = 64;
 
@@ -1692,20 +1750,14 @@ module bdet_tb;
     endcase
   endfunction
 
-  // AXI edges after a time up to an acceptance, which lies on an AXI edge
-  function automatic int axi_edges_between(input realtime from, input realtime taken);
-    return int'($ceil((taken - from) / (2.0 * core_period_ns) - 0.001));
-  endfunction
-
   // One request is raised on an AXI edge, and core_rst_n falls delay core
   // cycles later (earlier when negative), 1 ns after a core_clk edge, so odd
-  // delays put the fall between AXI edges. The request must be taken before
-  // the core enters reset or after it leaves. A STATUS read offered in the
-  // AXI cycle in which the core leaves must be taken in time as well.
+  // delays put the fall between AXI edges. The request must be taken by edge
+  // c4 or else on r9 or r10, and so must a STATUS read offered in the AXI
+  // cycle in which the core leaves.
   task automatic entry_trial(input int kind, input int delay, input logic [31:0] value,
                              output int outcome);
     realtime     taken;
-    realtime     fresh_offered;
     realtime     fresh_taken;
     logic [31:0] data;
     logic [31:0] fresh_data;
@@ -1714,7 +1766,6 @@ module bdet_tb;
     int          edges;
     taken         = 0;
     fresh_taken   = 0;
-    fresh_offered = 0;
     answered      = 1'b0;
     data          = '0;
     fresh_data    = '0;
@@ -1780,7 +1831,6 @@ module bdet_tb;
           @(posedge axi_clk);
         #(DRIVE_NS);
         wait (!s_axi_arvalid);
-        fresh_offered = $realtime;
         s_axi_araddr  = REG_STATUS;
         s_axi_arvalid = 1'b1;
         edges = 0;
@@ -1820,9 +1870,9 @@ module bdet_tb;
     else
       outcome = 2;
 
-    if (outcome == 1 && axi_edges_between(core_leave_time, taken) > AXI_AFTER_CORE_LEAVE)
-      error($sformatf("%s held over the reset taken at AXI edge %0d after the core left, limit %0d",
-                      entry_kind_name(kind), axi_edges_between(core_leave_time, taken), AXI_AFTER_CORE_LEAVE));
+    if (outcome == 1 && release_edge(taken) != expected_first_accept())
+      error($sformatf("%s held over the reset taken at core edge r%0d, expected r%0d",
+                      entry_kind_name(kind), release_edge(taken), expected_first_accept()));
     if (response != RESP_OKAY)
       error($sformatf("%s answered %0d", entry_kind_name(kind), response));
     if (kind == 0 && data[0] !== 1'b0)
@@ -1831,9 +1881,9 @@ module bdet_tb;
     if (kind != 0) begin
       if (fresh_taken == 0)
         error("STATUS read offered as the core left reset was not taken");
-      else if (axi_edges_between(fresh_offered, fresh_taken) > AXI_AFTER_CORE_LEAVE)
-        error($sformatf("STATUS read offered as the core left reset taken at AXI edge %0d, limit %0d",
-                        axi_edges_between(fresh_offered, fresh_taken), AXI_AFTER_CORE_LEAVE));
+      else if (release_edge(fresh_taken) != expected_first_accept())
+        error($sformatf("STATUS read offered as the core left reset taken at core edge r%0d, expected r%0d",
+                        release_edge(fresh_taken), expected_first_accept()));
       else if (fresh_data[0] !== 1'b0)
         error($sformatf("STATUS read offered as the core left reset returned 0x%08h", fresh_data));
       expect_register((kind == 1) ? REG_MARGIN : REG_CAND_COMMAND, value,
@@ -1863,7 +1913,8 @@ module bdet_tb;
 
   // Each reset cuts the first packet of the pass before it, or falls in a
   // lane pass of that fragment test, and the pass after the last reset runs
-  // whole.
+  // whole. At the fourth cut pkt_ready is low and word 11 waits at the port,
+  // which must hold it up to the core's entry into reset.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] busy;
@@ -1871,12 +1922,15 @@ module bdet_tb;
     logic [1:0]  write_response;
     int          cut_word;
     int          phase;
-    int          read_edges;
     int          first_sample;
     longint      release_cycle;
     bit          seen;
     bit          aw_done;
     bit          w_done;
+    bit          held;
+    realtime     read_taken;
+    realtime     write_taken;
+    int          sample_leave_edges;
     run_entry_sweep();
 
     load_case("light");
@@ -1885,7 +1939,8 @@ module bdet_tb;
     release_cycle = 0;
 
     for (int point = 0; point < CUT_POINTS + FRAME_PHASES; point++) begin
-      cut_word = (point == 0) ? 0 : (point == 1) ? 10 : 24;
+      cut_word = (point == 0) ? 0 : (point == 2) ? 24 : 10;
+      held     = point == 3;
       phase    = point - CUT_POINTS;
 
       // traffic until the chosen word or pass
@@ -1907,6 +1962,14 @@ module bdet_tb;
             if (!samples_running && core_cycles - last_progress > 200000)
               break;
           end
+          if (seen && held) begin
+            ready_mode = READY_LOW;
+            pkt_ready  = 1'b0;
+            do
+              @(posedge core_clk);
+            while (!pkt_valid);
+            #(DRIVE_NS);
+          end
           if (seen) begin
             core_rst_n    = 1'b0;
             samples_abort = 1'b1;
@@ -1920,16 +1983,22 @@ module bdet_tb;
         fail($sformatf("reset_core: no packet reached word %0d", cut_word));
       if (!seen)
         fail($sformatf("reset_core: no lane pass within %0d core cycles of a release", PASS_WAIT));
-      if (point < CUT_POINTS)
+      if (held)
+        $display("NOTE    core reset with word %0d held at the packet port, core cycle %0d", cut_word + 1, core_cycles);
+      else if (point < CUT_POINTS)
         $display("NOTE    core reset at packet word %0d, core cycle %0d", cut_word, core_cycles);
       else
         $display("NOTE    core reset in a lane pass, %0d cycles past a multiple of 4 from the release, LANE_BUSY_CYCLES %0d a poll before, core cycle %0d",
                  phase, busy, core_cycles);
 
-      // in reset: sample port closed, an AXI write held off
-      repeat (6) @(posedge core_clk);
-      pass_open = 1'b0;
+      // The port is closed from the first edge inside the reset, where the
+      // monitor also ends a cut packet, so the pass closes on the next edge.
+      repeat (core_entry_edge + 2) @(posedge core_clk);
+      pass_open  = 1'b0;
+      ready_mode = READY_HIGH;
       check_done($sformatf("reset_core %0d cut", point), $sformatf("%0d packets exact before the cut, %0d cut", packets_exact, packets_cut));
+
+      // in reset: sample port closed, an AXI write held off
       check_start();
       axi_acquire();
       @(posedge axi_clk);
@@ -1955,13 +2024,16 @@ module bdet_tb;
       fork
         begin
           axi_read_body(REG_ID, 1'b1, data, read_response);
-          read_edges = ar_edges;
+          read_taken = ar_time;
         end
         begin
-          aw_done = 1'b0;
-          w_done  = 1'b0;
+          aw_done     = 1'b0;
+          w_done      = 1'b0;
+          write_taken = 0;
           while (!(aw_done && w_done)) begin
             @(posedge axi_clk);
+            if (write_taken == 0 && (s_axi_awready || s_axi_wready))
+              write_taken = $realtime;
             aw_done = aw_done || s_axi_awready;
             w_done  = w_done || s_axi_wready;
             #(DRIVE_NS);
@@ -1978,14 +2050,18 @@ module bdet_tb;
       join
       axi_release();
       first_sample = 1;
-      if (read_edges > AXI_AFTER_CORE_RESET)
-        error($sformatf("read offered at release taken at AXI edge %0d, limit %0d", read_edges, AXI_AFTER_CORE_RESET));
+      if (release_edge(read_taken) != expected_first_accept())
+        error($sformatf("read offered at release taken at core edge r%0d, expected r%0d", release_edge(read_taken), expected_first_accept()));
+      if (release_edge(write_taken) != expected_first_accept())
+        error($sformatf("write held over the reset taken at core edge r%0d, expected r%0d", release_edge(write_taken), expected_first_accept()));
       if (data !== ID_VALUE || read_response != RESP_OKAY)
         error($sformatf("ID read at release returned 0x%08h, response %0d", data, read_response));
       if (write_response != RESP_OKAY)
         error($sformatf("write held over the reset answered %0d", write_response));
-      if (sample_edges > SAMPLE_AFTER_CORE_RESET)
-        error($sformatf("sample offered at release taken at sample edge %0d, limit %0d", sample_edges, SAMPLE_AFTER_CORE_RESET));
+      sample_leave_edges = sample_edges_between(core_leave_time, sample_taken_time);
+      if (sample_leave_edges != SAMPLE_AFTER_RESET)
+        error($sformatf("sample offered at release taken at sample edge %0d after the core left reset, expected %0d",
+                        sample_leave_edges, SAMPLE_AFTER_RESET));
       expect_register(REG_CAND_RATE, 32'h0000_1234, "CAND_RATE written across the reset");
 
       // counters cleared, and no pass since the release
@@ -1995,7 +2071,8 @@ module bdet_tb;
       expect_register(REG_SLOT_TIME, 32'h0, "SLOT_TIME after the release");
       expect_register(REG_SLOT_ERRORS, 32'h0, "SLOT_ERRORS after the release");
       check_done($sformatf("reset_core %0d release", point),
-                 $sformatf("read taken at AXI edge %0d, sample at sample edge %0d, counters 0", read_edges, sample_edges));
+                 $sformatf("read and write taken at r%0d and r%0d, sample at sample edge %0d after r%0d, counters 0",
+                           release_edge(read_taken), release_edge(write_taken), sample_leave_edges, core_leave_edge));
     end
 
     // the whole fresh pass after the last reset
@@ -2386,9 +2463,15 @@ module bdet_tb;
     #(DRIVE_NS);
     sample_rst_n = 1'b1;
     offer_sample(split);
-    if (sample_edges > SAMPLE_AFTER_RESET)
-      error($sformatf("sample offered at release taken at sample edge %0d, limit %0d", sample_edges, SAMPLE_AFTER_RESET));
-    check_done("reset_sample release", $sformatf("sample taken at sample edge %0d", sample_edges));
+    if (sample_edges != SAMPLE_AFTER_RESET)
+      error($sformatf("sample offered at release taken at sample edge %0d, expected %0d", sample_edges, SAMPLE_AFTER_RESET));
+
+    // The write side left reset two sample_clk edges before the sample was
+    // taken, which is more than the three core_clk edges of STATUS[1].
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b0)
+      error($sformatf("STATUS reads 0x%08h once a sample is taken after the sample reset", status));
+    check_done("reset_sample release", $sformatf("sample taken at sample edge %0d, STATUS[1] 1 in reset and 0 after", sample_edges));
 
     // slot starts of slot time 6 still in the FIFO
     guarded_send(split + 1, 6 * SLOT_TIME_SAMPLES + 17, RATE_FULL);
@@ -2907,9 +2990,9 @@ module bdet_tb;
     if ($value$plusargs("rate=%d", rate_override) == 0)
       rate_override = -1;
     if ($value$plusargs("core_entry_edge=%d", core_entry_edge) == 0)
-      core_entry_edge = 2;
+      core_entry_edge = 6;
     if ($value$plusargs("core_leave_edge=%d", core_leave_edge) == 0)
-      core_leave_edge = 2;
+      core_leave_edge = 6;
     case (test_name)
       "workload", "overload":                     cycle_limit = 3_000_000;
       "idle":                                     cycle_limit = 1_000_000;
