@@ -376,16 +376,17 @@ stopped, but smp_ready rises only once sample_clk runs.
 The AXI port takes no request while the core is in reset. Its ready outputs
 stop rising at least four core cycles before the core enters reset, so that a
 transfer already readied completes, and any read of a core register is
-captured, before the core's registers clear. The edges at the AXI port are
-listed in the following table, in core_clk edges from the first that samples
+captured, before the core's registers clear. The edges at the AXI and packet ports
+are listed in the following table, in core_clk edges from the first that samples
 core_rst_n low (c1) or high (r1). The first of two edges holds when c1 or r1
 is also an axi_clk edge.
 
 =======================================  ==========
-Event at the AXI port                    Edge
+Event at the AXI and packet ports        Edge
 =======================================  ==========
 last ready output raised                 c1 or c2
 last request accepted                    c3 or c4
+packet port closed                       c3
 core enters reset                        c6
 core leaves reset                        r6
 first ready output raised                r7 or r8
@@ -393,9 +394,11 @@ first request accepted                   r9 or r10
 =======================================  ==========
 
 A request that is not readied by c1 or c2, one offered in the first cycle
-after release included, is held until r9 or r10. The AXI outputs and the packet port's
-outputs reach their reset values through the clears of their registers,
-shortly after the edge on which their domain enters reset. The AXI master
+after release included, is held until r9 or r10. The packet port is closed on c3, on a
+clock edge, so its outputs never change through a register's clear (the
+interface document, section 1.2). The AXI outputs reach their reset values
+through the clears of their registers, shortly after the edge on which the
+AXI slave enters reset. The AXI master
 must be in reset while axi_rst_n is low, as the AXI protocol requires, and
 must not rely on these outputs in that cycle. The specification's section on
 resets of one domain lists the effect on each unit. In the shift mode

@@ -63,9 +63,13 @@ pkt_ready both high. pkt_data, pkt_first and pkt_last are stable while
 pkt_valid is high and pkt_ready is low, and hold the last word sent since
 the last core reset while pkt_valid is low. A core reset clears them to 0.
 A packet is 25 words, a header with
-pkt_first and 24 payload words, the last with pkt_last. pkt_valid is low while
-the core is in reset, and a packet cut short by a core reset is followed by a
-header word with pkt_first.
+pkt_first and 24 payload words, the last with pkt_last.
+
+A core reset closes the port on a core_clk edge three edges before the core
+enters reset, on the third edge that samples core_rst_n low. pkt_valid,
+pkt_data, pkt_first and pkt_last go to 0 on that edge, even with pkt_ready
+low, and stay 0 until the core has left reset. A packet cut short by a core
+reset is followed by a header word with pkt_first.
 
 The decoder reads, rebuilds and sends the payload one word at a time. With
 pkt_ready high a word leaves every 4 core cycles, every 7 for the words of a
