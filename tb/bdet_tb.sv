@@ -651,9 +651,15 @@ module bdet_tb;
     return core_leave_edge + 4;
   endfunction
 
-  // pkt_valid low on every edge inside the core's reset
+  // The packet port closes three edges ahead of the entry (c3 by default)
+  // and stays closed until the core has left reset.
+  function automatic int packet_close_edge();
+    return core_entry_edge - 3;
+  endfunction
+
+  // every packet port output 0 on the edges after the close
   function automatic bit packet_closed();
-    return core_c_edge() > core_entry_edge
+    return core_c_edge() > packet_close_edge()
         || (core_r_edge() > 0 && core_r_edge() <= core_leave_edge && core_reset_length >= core_entry_edge);
   endfunction
 
@@ -978,6 +984,7 @@ module bdet_tb;
   int packets_unexpected = 0;
   int packets_tolerated  = 0;
   int packets_cut        = 0;
+  int cut_length         = 0;
   int packets_done       = 0;
   int framing_errors     = 0;
   int stability_errors   = 0;
@@ -1086,8 +1093,8 @@ module bdet_tb;
 
   always @(posedge core_clk) begin
     if (checks_on) begin
-      // Stable while valid and not ready, up to the edge on which the core
-      // enters reset. The register clears after that edge close the port.
+      // Stable while valid and not ready, up to and including the close
+      // edge. A word held there is dropped, even with pkt_ready low.
       if (held_valid && !held_ready && !packet_closed()) begin
         if (!pkt_valid || pkt_data !== held_data || pkt_first !== held_first || pkt_last !== held_last) begin
           stability_errors++;
@@ -1096,20 +1103,21 @@ module bdet_tb;
         end
       end
 
-      // quiet while the core is in reset
+      // every output 0 and no word taken while closed
       if (packet_closed()) begin
-        if (pkt_valid) begin
+        if (pkt_valid !== 1'b0 || pkt_data !== '0 || pkt_first !== 1'b0 || pkt_last !== 1'b0) begin
           reset_valid_errors++;
-          error("pkt_valid high while the core is in reset");
+          error($sformatf("packet port not 0 at core edge %s%0d of a core reset (valid %0b, ready %0b, first %0b, last %0b, data 0x%016h)",
+                          core_rst_n ? "r" : "c", core_rst_n ? core_r_edge() : core_c_edge(),
+                          pkt_valid, pkt_ready, pkt_first, pkt_last, pkt_data));
         end
         if (in_packet) begin
           packets_cut++;
+          cut_length = packet_length;
           cut_prefix();
           in_packet = 1'b0;
         end
-      end
-
-      if (pkt_valid && pkt_ready) begin
+      end else if (pkt_valid && pkt_ready) begin
         last_progress <= core_cycles;
         take_word();
       end
@@ -1914,13 +1922,14 @@ module bdet_tb;
   // Each reset cuts the first packet of the pass before it, or falls in a
   // lane pass of that fragment test, and the pass after the last reset runs
   // whole. At the fourth cut pkt_ready is low and word 11 waits at the port,
-  // which must hold it up to the core's entry into reset.
+  // which must hold it up to the close and then drop it.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] busy;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     int          cut_word;
+    int          cuts_before;
     int          phase;
     int          first_sample;
     longint      release_cycle;
@@ -1945,6 +1954,7 @@ module bdet_tb;
 
       // traffic until the chosen word or pass
       check_start();
+      cuts_before   = packets_cut;
       samples_abort = 1'b0;
       seen          = 1'b0;
       fork
@@ -1991,12 +2001,26 @@ module bdet_tb;
         $display("NOTE    core reset in a lane pass, %0d cycles past a multiple of 4 from the release, LANE_BUSY_CYCLES %0d a poll before, core cycle %0d",
                  phase, busy, core_cycles);
 
-      // The port is closed from the first edge inside the reset, where the
-      // monitor also ends a cut packet, so the pass closes on the next edge.
+      // The monitor ends a cut packet on the edge after the close, and the
+      // pass closes once the core is in reset.
       repeat (core_entry_edge + 2) @(posedge core_clk);
       pass_open  = 1'b0;
       ready_mode = READY_HIGH;
-      check_done($sformatf("reset_core %0d cut", point), $sformatf("%0d packets exact before the cut, %0d cut", packets_exact, packets_cut));
+
+      // Words leave at least 4 cycles apart and core_rst_n falls just after
+      // a word is taken or offered, so no later word reaches the port
+      // before the close.
+      if (point < CUT_POINTS) begin
+        if (cut_word == 24 && packets_cut != cuts_before)
+          error($sformatf("packet cut after %0d words, though its pkt_last word was offered before c1", cut_length));
+        if (cut_word != 24 && packets_cut != cuts_before + 1)
+          error($sformatf("%0d packets cut by one core reset, expected 1", packets_cut - cuts_before));
+        else if (cut_word != 24 && cut_length != cut_word + 1)
+          error($sformatf("packet cut after %0d words, expected %0d", cut_length, cut_word + 1));
+      end
+      check_done($sformatf("reset_core %0d cut", point),
+                 $sformatf("%0d packets exact before the cut, %0d cut, %0d words in the cut packet",
+                           packets_exact, packets_cut - cuts_before, (packets_cut > cuts_before) ? cut_length : 0));
 
       // in reset: sample port closed, an AXI write held off
       check_start();
