@@ -340,7 +340,7 @@ listed in the following table.
 Pin           Clock       Assertion and release              Effect of this reset alone
 ============  ==========  =================================  ======================================
 core_rst_n    core_clk    both on a core_clk edge, through   every core unit emptied and every
-                          a six-stage synchronizer           candidate stopped, counters cleared,
+                          a seven-stage synchronizer         candidate stopped, counters cleared,
                                                              sample FIFO flushed with smp_ready
                                                              low, pkt_valid low and a packet in
                                                              flight cut short, no AXI request
@@ -355,10 +355,14 @@ sample_rst_n  sample_clk  asserted asynchronously, released  write side of the s
 ============  ==========  =================================  ======================================
 
 core_rst_n and axi_rst_n are sampled on their clock, which must therefore
-run while the reset is low. The core enters reset on the sixth rising
-core_clk edge that samples core_rst_n low and leaves it on the sixth that
-samples it high. The AXI slave enters and leaves reset on the second axi_clk
-edge that samples axi_rst_n low or high. A packet cut short by a core reset
+run while the reset is low. The core enters reset on the seventh core_clk
+edge counted from the first that samples core_rst_n low (c1), and leaves it
+on the seventh counted from the first that samples it high (r1). A shorter
+pulse or gap reaches the core with its own length, seven edges late, and the
+ports stay closed from c3 until the core has left reset. The AXI slave
+enters reset on the second axi_clk edge counted from the first that samples
+axi_rst_n low, and leaves it on the second counted from the first that
+samples it high. A packet cut short by a core reset
 is followed by a header word with pkt_first, so the consumer can discard it.
 STATUS bit 1 reads 1 while the sample FIFO's write side is in reset, two or
 three core_clk edges late.
@@ -374,9 +378,10 @@ and the core has left reset. sample_rst_n may be asserted with sample_clk
 stopped, but smp_ready rises only once sample_clk runs.
 
 The AXI port takes no request while the core is in reset. Its ready outputs
-stop rising at least four core cycles before the core enters reset, so that a
+stop rising at least five core cycles before the core enters reset, so that a
 transfer already readied completes, and any read of a core register is
-captured, before the core's registers clear. The edges at the AXI and packet ports
+captured at least one core cycle before the edge that clears the core's
+registers. The edges at the AXI and packet ports
 are listed in the following table, in core_clk edges from the first that samples
 core_rst_n low (c1) or high (r1). The first of two edges holds when c1 or r1
 is also an axi_clk edge.
@@ -387,14 +392,14 @@ Event at the AXI and packet ports        Edge
 last ready output raised                 c1 or c2
 last request accepted                    c3 or c4
 packet port closed                       c3
-core enters reset                        c6
-core leaves reset                        r6
-first ready output raised                r7 or r8
-first request accepted                   r9 or r10
+core enters reset                        c7
+core leaves reset                        r7
+first ready output raised                r9 or r8
+first request accepted                   r11 or r10
 =======================================  ==========
 
 A request that is not readied by c1 or c2, one offered in the first cycle
-after release included, is held until r9 or r10. The packet port is closed on c3, on a
+after release included, is held until r11 or r10. The packet port is closed on c3, on a
 clock edge, so its outputs never change through a register's clear (the
 interface document, section 1.2). The AXI outputs reach their reset values
 through the clears of their registers, shortly after the edge on which the

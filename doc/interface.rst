@@ -65,8 +65,9 @@ the last core reset while pkt_valid is low. A core reset clears them to 0.
 A packet is 25 words, a header with
 pkt_first and 24 payload words, the last with pkt_last.
 
-A core reset closes the port on a core_clk edge three edges before the core
-enters reset, on the third edge that samples core_rst_n low. pkt_valid,
+A core reset closes the port on a core_clk edge four edges before the core
+enters reset, on the third edge counted from the first that samples
+core_rst_n low. pkt_valid,
 pkt_data, pkt_first and pkt_last go to 0 on that edge, even with pkt_ready
 low, and stay 0 until the core has left reset. A packet cut short by a core
 reset is followed by a header word with pkt_first.

@@ -67,7 +67,7 @@ described in the following table.
 Pin            Domain      Assertion, release            Takes effect on
 =============  ==========  ============================  =========================================
 core_rst_n     core_clk    on a core_clk edge, through   every core register, the read side of the
-                           a six-stage reset             sample FIFO
+                           a seven-stage reset           sample FIFO
                            synchronizer
 axi_rst_n      axi_clk     on an axi_clk edge, through   the AXI slave and its registers, MARGIN
                            a two-stage reset             one axi_clk cycle later
@@ -78,13 +78,16 @@ sample_rst_n   sample_clk  asynchronous assertion,       the write side of the s
                                                          core_clk edge (section 4.1)
 =============  ==========  ============================  =========================================
 
-The core enters reset on the sixth rising core_clk edge that samples
-core_rst_n low and leaves it on the sixth that samples it high. The AXI slave
-enters and leaves reset on the second axi_clk edge that samples axi_rst_n low
-or high. The edges of a core reset at the AXI port are listed in the
-following table, counted in core_clk edges from the first that samples
-core_rst_n low (c1) or high (r1). Where two edges are given, the first holds
-when c1 or r1 is also an axi_clk edge.
+Core edges are counted from the first rising core_clk edge that samples
+core_rst_n low (c1) or high (r1). The core enters reset on c7 and leaves it
+on r7. The synchronizer is a shift register, so a low pulse or a high gap
+shorter than seven edges reaches the core with its own length, seven edges
+late, and the ports stay closed from c3 until the core has left reset. The
+AXI slave enters reset on the second axi_clk edge counted from the first that
+samples axi_rst_n low, and leaves it on the second counted from the first
+that samples it high. The edges of a core reset at the AXI port are listed in
+the following table. Where two edges are given, the first holds when c1 or
+r1 is also an axi_clk edge.
 
 =======================================  ==========
 Event                                    Edge
@@ -92,14 +95,14 @@ Event                                    Edge
 last ready output raised                 c1 or c2
 last request accepted                    c3 or c4
 last core register captured for a read   c5 or c6
-core enters reset                        c6
-core leaves reset                        r6
-first ready output raised                r7 or r8
-first request accepted                   r9 or r10
+core enters reset                        c7
+core leaves reset                        r7
+first ready output raised                r9 or r8
+first request accepted                   r11 or r10
 =======================================  ==========
 
 A request that is not readied by c1 or c2, one offered in the first cycle
-after release included, is held until r9 or r10. The core reads the AXI reset
+after release included, is held until r11 or r10. The core reads the AXI reset
 only from the output of its synchronizer, as data, and takes no candidate
 command from the first core_clk edge after the AXI slave enters reset until
 it leaves.
@@ -395,8 +398,9 @@ its synchronizer. A reset clears write_gray between core_clk edges, and the
 synchronizer can show a mixed code for one cycle before the flush. The extra
 register holds that code back until the flush masks it.
 
-A sample reset loses the samples that are in the FIFO when it is asserted.
-The channelizer keeps an unaccepted sample while smp_ready is low, so the
+A sample reset loses the samples that are in the FIFO when it is asserted,
+apart from one or, rarely, two of the oldest, which the slot writer can still
+take while the reset crosses to core_clk. The channelizer keeps an unaccepted sample while smp_ready is low, so the
 loss is at most 16 consecutive samples of the stream, which is at most one
 sample of each channel. Section 4.2 states how the slot writer stays in step
 with the stream after such a loss.
@@ -464,8 +468,9 @@ at the end of the slot time moves its current channel to the previous one,
 steps its state four times, takes the new channel, counts its fragment up
 (flipping the parity after fragment 3) and marks the previous fragment as
 having a part 1 when o is not 0. A write with enable = 0 stops the candidate.
-The slot time that a core reset cuts does not end in the core, so a
-candidate written in it becomes active at the end of the following slot time.
+After a core reset the slot time that the reset cut ends in the core only if
+channel 15 opens a slot in it after the release. Otherwise a candidate
+written in it becomes active at the end of the following slot time.
 
 The claim match compares, in one cycle, the closing channel with every active
 candidate's previous channel (when the previous fragment has a part 1) and its

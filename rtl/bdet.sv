@@ -71,10 +71,11 @@ module bdet
   // scan chains are stitched in the layout
   assign scan_out = 8'h00;
 
-  // The core enters reset four core cycles after the AXI slave stops raising
+  // The core enters reset five core cycles after the AXI slave stops raising
   // its ready outputs (rst_early_n), so that a transfer readied before then,
-  // and its read of a core register, end before the core's registers clear.
-  bdet_reset_sync #(.ASYNC_ASSERT(1'b0), .STAGES(6)) u_core_reset (
+  // and its read of a core register, end a full cycle before the edge that
+  // launches the core's clears.
+  bdet_reset_sync #(.ASYNC_ASSERT(1'b0), .STAGES(7)) u_core_reset (
     .clk         (core_clk),
     .rst_in_n    (core_rst_n),
     .test_mode   (test_mode),

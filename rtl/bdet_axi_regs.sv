@@ -158,7 +158,7 @@ module bdet_axi_regs (
 
   // AWREADY and WREADY rise together for one cycle once both valids are seen.
   // A write to the staging registers or CAND_COMMAND is held off while a
-  // command is pending. core_reset_pending rises four core cycles before the
+  // command is pending. core_reset_pending rises five core cycles before the
   // core enters reset, so a ready raised before it is seen still completes
   // ahead of the entry.
   assign write_arm     = s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~s_axi_bvalid & ~command_wait &
@@ -230,9 +230,11 @@ module bdet_axi_regs (
     end
   end
 
-  // The staging registers reach the core only with a command, which the core
-  // ignores while axi_rst_n is low.
-  always_ff @(posedge config_clk or negedge axi_rst_n) begin
+  // The staging registers and the command toggle take their reset values on a
+  // clock edge, one cycle after the slave enters reset, when the core has
+  // stopped taking commands. A clear on the entry edge could meet a command
+  // that the core commits on that same edge.
+  always_ff @(posedge config_clk) begin
     if (!axi_rst_n) begin
       cmd_seed   <= '0;
       cmd_offset <= '0;
@@ -271,7 +273,7 @@ module bdet_axi_regs (
   // The core's acknowledge follows this toggle while either domain is in
   // reset, so a command that the core has not taken when it enters reset is
   // dropped there.
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       cmd_toggle <= 1'b0;
     end else if (write_command) begin

@@ -78,7 +78,7 @@ reason = "a FIFO word is written before the write pointer that shows it passes t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_fifo.u_write_reset.second_stage"]
+from   = ["u_sample_fifo.u_write_reset.later_stages[0]"]
 reason = "the write side's reset, asserted without a sample_clk edge and released on one, reaches the read side only through a two-stage synchronizer, which flushes it on a core_clk edge in both directions"
 
 [[crossing]]
@@ -88,7 +88,7 @@ reason = "asynchronous sample reset; it reaches only the write side's reset sync
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset.later_stages[4]"]
+from   = ["u_core_reset.later_stages[5]"]
 reason = "the core reset, asserted and released on a core_clk edge, reaches the sample side only through the write side's reset synchronizer, so it asserts there between sample_clk edges and releases on the second sample_clk edge"
 
 # ----------------------------------------------------------------------------
