@@ -839,7 +839,31 @@ e1f3c7c  The decoder neither releases nor clears the flags    Failing test: the 
 674aa30  The decoder's clock gate opens on cand_command, a    Timing reports, runs rtl-4 and rtl-5:
          command toggled and not yet taken, instead of on     -0.105 and -0.715 ns from
          cand_write                                           u_cand_table.state to the gate enable
+132d08d  The running best is held through a packet's part 0   Failing test: the bench's offsets run
+         of fragment 0 when that part cannot choose a         (late_offsets case) and the model's own
+         hypothesis (section 3.8)                             tests at o = 241 and 230 lost packets
+02decea  The demodulator's scan restarts at the queue head    Failing test: the bench's back_to_back
+         on every change of eligibility (sections 4.4, 4.7)   run (demod_order case) lost packet 1
+ebcaebf  The AXI slave's readies are held off from the core   Failing test: the bench's reset_core run
+ad52777  reset synchronizer's second stage, and the core      took requests inside the core reset
+         enters reset on its seventh stage (section 2.2)
+7221b9d  The core takes no command from the AXI slave's       Reading of the reset-launched paths:
+ad52777  clears, MARGIN and the staging registers reset on    timing analysis does not follow a clear,
+         a clock edge (sections 2.2, 7)                       and the core's commit read them
+2a3ddf7  The packet port is closed on a clock edge at c3      Same reading: the port's outputs changed
+         (interface document, section 1.2)                    through clears toward the consumer
+f93ac3f  The slot writer ends each slot time itself, opens a  Failing test: the bench's reset_sample run
+         slot whose start was lost at index 1 and closes      hung or lost a slot time after a sample
+         short slots at the end of their slot time            reset
+         (sections 4.2, 4.3)
+6e97e72  The sample FIFO's read side is flushed on a          Reading of the sample reset's paths into
+         core_clk edge and STATUS[1] is synchronized          core_clk logic that it does not reset
+         (section 4.1)
 =======  ===================================================  ==========================================
+
+The changes from 132d08d on mend defects of the frozen RTL. They add about
+130 flops and change the resets' edges, so no layout figure in the run
+records comes from them until the next full build.
 
 The first change (e1f3c7c) adds one register and an AND term on the
 release and the flag clear. Every layout figure up to run eco-16, place-9
