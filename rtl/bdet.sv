@@ -166,6 +166,7 @@ module bdet
   claim_t      push_claim;
   logic [6:0]  queue_room;
   logic [31:0] half_busy;
+  logic [15:0] carry_busy;
   logic        test_valid;
   logic [5:0]  test_index;
   claim_t      test_claim;
@@ -267,6 +268,7 @@ module bdet
     .wr_sample   (wr_sample),
     .wr_ack      (wr_ack),
     .half_busy   (half_busy),
+    .carry_busy  (carry_busy),
     .close_req   (close_req),
     .close_chan  (close_chan),
     .close_half  (close_half),
@@ -351,6 +353,7 @@ module bdet
     .push_claim       (push_claim),
     .room             (queue_room),
     .half_busy        (half_busy),
+    .carry_busy       (carry_busy),
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
     .test_valid       (test_valid),

@@ -204,6 +204,8 @@ module bdet_cand_table
   logic [CANDIDATES-1:0][15:0] rate;
   logic [CANDIDATES-1:0][1:0]  frag;
   logic [CANDIDATES-1:0]       parity;
+  logic [CANDIDATES-1:0]       early;
+  logic [CANDIDATES-1:0][1:0]  defer;
   logic [MATCHES-1:0]          match_now;
   logic [CANDIDATES-1:0]       cand_hit;
 
@@ -227,6 +229,7 @@ module bdet_cand_table
     logic [15:0] hop_state;
     logic [1:0]  frag_q;
     logic        parity_q;
+    logic        first_q;
     logic        prev_part;
     logic        commit_here;
 
@@ -244,6 +247,7 @@ module bdet_cand_table
         hop_state <= '0;
         frag_q    <= '0;
         parity_q  <= 1'b0;
+        first_q   <= 1'b0;
         prev_part <= 1'b0;
       end else if (commit_here) begin
         armed_q   <= cmd_enable;
@@ -254,6 +258,7 @@ module bdet_cand_table
         hop_state <= cmd_seed;
         frag_q    <= 2'd0;
         parity_q  <= 1'b0;
+        first_q   <= 1'b1;
         prev_part <= 1'b0;
       end else if (slot_end) begin
         if (armed_q) begin
@@ -263,6 +268,7 @@ module bdet_cand_table
           hop_state <= hop_step4(hop_state);
           frag_q    <= frag_q + 2'd1;
           parity_q  <= parity_q ^ (frag_q == 2'd3);
+          first_q   <= first_q & (frag_q != 2'd3);
           prev_part <= offset_q != 8'd0;
         end
       end
@@ -274,6 +280,15 @@ module bdet_cand_table
     assign rate[c]   = rate_q;
     assign frag[c]   = frag_q;
     assign parity[c] = parity_q;
+
+    // Deferred fragments of the first packet after a write at o >= 224:
+    // fragment 0, and fragment 1 when its part 0 closes ahead of fragment
+    // 0's part 1, which is when its channel is the lower. Bit 0 is the
+    // current fragment's and bit 1 the previous fragment's. The channel two
+    // fragments back is hop_state[11:8].
+    assign early[c]    = first_q & (offset_q[7:5] == 3'b111);
+    assign defer[c][0] = early[c] & ((frag_q == 2'd0) | ((frag_q == 2'd1) & (hop_state[3:0] < hop_state[7:4])));
+    assign defer[c][1] = early[c] & ((frag_q == 2'd1) | ((frag_q == 2'd2) & (hop_state[7:4] < hop_state[11:8])));
 
     // Bit 2c is the previous fragment's part 1 and bit 2c+1 the current
     // fragment's part 0, so the lowest pending bit is the next push. Four
@@ -395,6 +410,7 @@ module bdet_cand_table
         push_claim.chan     <= close_chan;
         push_claim.half     <= close_half;
         push_claim.part     <= ~select_current;
+        push_claim.defer    <= defer[select_cand][~select_current];
         push_claim.collided <= collided;
         push_claim.last     <= select_last;
         push_claim.seq      <= seq;

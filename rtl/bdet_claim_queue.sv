@@ -15,6 +15,7 @@ module bdet_claim_queue
   input  claim_t      push_claim,
   output logic [6:0]  room,
   output logic [31:0] half_busy,
+  output logic [15:0] carry_busy,
 
   // candidate writes
   input  logic        cand_write,
@@ -52,6 +53,7 @@ module bdet_claim_queue
   logic [QUEUE_DEPTH-1:0]      entry_stale;
   claim_t [QUEUE_DEPTH-1:0]    entry_claim;
   logic [QUEUE_DEPTH-1:0][4:0] entry_half;
+  logic [QUEUE_DEPTH-1:0]      entry_carry;
   logic [QUEUE_DEPTH-1:0]      entry_stale_next;
   logic [QUEUE_DEPTH-1:0]      entry_write_match;
 
@@ -65,6 +67,7 @@ module bdet_claim_queue
   logic [4:0] push_half;
   logic       count_down_go;
   logic [4:0] count_down_half;
+  logic       count_down_carry;
   logic       queue_clk;
 
   // head_ready is one cycle old, so it is not used in the cycle after a
@@ -116,13 +119,14 @@ module bdet_claim_queue
 
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_load       <= 1'b0;
-      push_load_claim <= '0;
-      push_pointer    <= '0;
-      push_select     <= '0;
-      push_index      <= '0;
-      count_down_go   <= 1'b0;
-      count_down_half <= '0;
+      push_load        <= 1'b0;
+      push_load_claim  <= '0;
+      push_pointer     <= '0;
+      push_select      <= '0;
+      push_index       <= '0;
+      count_down_go    <= 1'b0;
+      count_down_half  <= '0;
+      count_down_carry <= 1'b0;
     end else begin
       push_load     <= push_valid;
       push_select   <= '0;
@@ -134,7 +138,8 @@ module bdet_claim_queue
         push_index                     <= push_pointer[5:0];
       end
       if (done_go) begin
-        count_down_half <= entry_half[done_index];
+        count_down_half  <= entry_half[done_index];
+        count_down_carry <= entry_carry[done_index];
       end
     end
   end
@@ -187,6 +192,32 @@ module bdet_claim_queue
     end
 
     assign half_busy[h] = count != 7'd0;
+
+  end
+
+  // A part 1 claim that carries its deferred part 0 keeps the tail of the
+  // other half of its channel in use, so the writer holds back indices 224
+  // and above of that channel while the count is not 0.
+  for (genvar c = 0; c < 16; c++) begin : g_carry
+
+    logic [6:0] count;
+    logic       count_up;
+    logic       count_down;
+
+    assign count_up   = push_load & push_load_claim.part & push_load_claim.defer & (push_load_claim.chan == c);
+    assign count_down = count_down_go & count_down_carry & (count_down_half[4:1] == c);
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (count_up && !count_down) begin
+        count <= count + 7'd1;
+      end else if (count_down && !count_up) begin
+        count <= count - 7'd1;
+      end
+    end
+
+    assign carry_busy[c] = count != 7'd0;
 
   end
 
@@ -245,6 +276,7 @@ module bdet_claim_queue
     assign entry_stale[e] = stale;
     assign entry_claim[e] = claim;
     assign entry_half[e]  = {claim.chan, claim.half};
+    assign entry_carry[e] = claim.part & claim.defer;
 
     assign entry_stale_next[e] = stale | stale_hit;
 

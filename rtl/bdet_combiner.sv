@@ -65,7 +65,6 @@ module bdet_combiner
 
   localparam logic [6:0] LANE_COUNT = 7'(LANES);
   localparam int         GROUPS     = (LANES + 3) / 4;
-  localparam logic [5:0] CENTRE_HYP = 6'd40;
 
   // ==========================================================================
   // Control state, on the free-running clock
@@ -122,7 +121,6 @@ module bdet_combiner
   logic       combine_last;
   logic       combine_reset;
   logic       combine_hold;
-  logic       combine_own;
 
   // claim at its end
   logic [4:0] end_cand;
@@ -286,8 +284,8 @@ module bdet_combiner
   // A part 0 of fewer than three pilots (o >= 224) cannot choose a
   // hypothesis, so its packet may restart the running best at part 1 of
   // fragment 0 instead (best_held until then). The tests in between leave
-  // the best alone and take it, or the centre hypothesis while the burst
-  // has no best of its own (best_own low).
+  // the best alone and take it. Without a best of its own (best_own low)
+  // the burst's held parts are deferred and never demodulated at it.
   logic [CANDIDATES-1:0] best_held;
   logic [CANDIDATES-1:0] best_own;
   logic                  start_restart;
@@ -364,7 +362,6 @@ module bdet_combiner
       combine_last      <= 1'b0;
       combine_reset     <= 1'b0;
       combine_hold      <= 1'b0;
-      combine_own       <= 1'b0;
     end else begin
       if (pass_open) begin
         read_index     <= claim_index;
@@ -401,7 +398,6 @@ module bdet_combiner
         if (read_first) begin
           combine_reset <= start_reset;
           combine_hold  <= start_hold;
-          combine_own   <= best_own[read_cand];
         end
       end else if (cand_write && cand_write_index == combine_cand) begin
         combine_written <= 1'b1;
@@ -459,18 +455,9 @@ module bdet_combiner
     end
   end
 
-  // A held test keeps the running best, or the centre hypothesis while the
-  // burst has no best of its own, and its groups are kept out of the compare
-  // so that cycle 3 hands that hypothesis on unchanged.
-  always_comb begin
-    if (restart_first) begin
-      first_hyp = 6'd0;
-    end else if (combine_hold && !combine_own) begin
-      first_hyp = CENTRE_HYP;
-    end else begin
-      first_hyp = best_hyp[combine_cand];
-    end
-  end
+  // A held test keeps the running best, and its groups are kept out of the
+  // compare so that cycle 3 hands it on unchanged.
+  assign first_hyp = restart_first ? 6'd0 : best_hyp[combine_cand];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -238,6 +238,8 @@ module bdet_demod
   logic [3:0]  chan;
   logic        half;
   logic        part;
+  logic        carry;
+  logic        skip;
   logic [7:0]  seq;
   logic [5:0]  hyp;
   logic        abort;
@@ -669,6 +671,8 @@ module bdet_demod
       chan         <= '0;
       half         <= 1'b0;
       part         <= 1'b0;
+      carry        <= 1'b0;
+      skip         <= 1'b0;
       seq          <= '0;
       hyp          <= '0;
       abort        <= 1'b0;
@@ -685,15 +689,19 @@ module bdet_demod
       end
 
       // Every decision step loads the claim fields, which keeps the take
-      // decision off their enables. They are used only after a take.
+      // decision off their enables. They are used only after a take. A
+      // deferred part 0 is finished without work, and the part 1 that
+      // carries it starts with it, in the other half of its channel.
       if (scanning && scan_decide) begin
         entry_index <= scanned_pointer;
         cand        <= scan_cand;
         frag        <= scanned.claim.frag;
         parity      <= scanned.claim.parity;
         chan        <= scanned.claim.chan;
-        half        <= scanned.claim.half;
-        part        <= scanned.claim.part;
+        half        <= scanned.claim.half ^ (scanned.claim.part & scanned.claim.defer);
+        part        <= scanned.claim.part & ~scanned.claim.defer;
+        carry       <= scanned.claim.part & scanned.claim.defer;
+        skip        <= ~scanned.claim.part & scanned.claim.defer;
         seq         <= scanned.claim.seq;
         hyp         <= scanned.hyp;
         abort       <= cand_write & (cand_write_index == scan_cand);
@@ -725,6 +733,10 @@ module bdet_demod
                 fetch_valid <= 1'b0;
                 scan_decide <= 1'b0;
               end
+            end else if (take && scanned.claim.defer && !scanned.claim.part) begin
+              fetch_valid <= 1'b0;
+              scan_decide <= 1'b0;
+              state       <= FINISH;
             end else if (take) begin
               fetch_valid <= 1'b0;
               scan_decide <= 1'b0;
@@ -748,11 +760,18 @@ module bdet_demod
           end
         end
 
+        // CONFIG again after a carried part 0 reloads the saved byte that
+        // it has just stored.
         running: begin
           if (pass_end) begin
             if (!pass) begin
               pass  <= 1'b1;
               state <= PASS_START;
+            end else if (carry) begin
+              carry <= 1'b0;
+              part  <= 1'b1;
+              half  <= ~half;
+              state <= CONFIG;
             end else if (last_part) begin
               state <= REQUEST;
             end else begin
@@ -956,13 +975,15 @@ module bdet_demod
   // ==========================================================================
 
   // Parts written of each candidate's owner packet, read by the assertion
-  // only and removed in synthesis. The last part is checked in REQUEST,
-  // before its own FINISH.
+  // only and removed in synthesis, as skip is. The last part is checked in
+  // REQUEST, before its own FINISH.
   logic [CANDIDATES-1:0][7:0] parts_written;
   logic [7:0]                 part_bit;
   logic [7:0]                 parts_needed;
+  logic                       carry_end;
 
   assign part_bit     = 8'd1 << {frag, part};
+  assign carry_end    = running & pass_end & pass & carry & ~write_killed;
   assign parts_needed = (offset == 8'd0) ? 8'h55 : 8'hFF;
 
   always_ff @(posedge demod_clk or negedge rst_n) begin
@@ -974,7 +995,9 @@ module bdet_demod
           parts_written[c] <= '0;
         end else if (request_go && cand == 5'(c)) begin
           parts_written[c] <= '0;
-        end else if (finishing && !abort && !last_part && cand == 5'(c)) begin
+        end else if (finishing && !abort && !skip && !last_part && cand == 5'(c)) begin
+          parts_written[c] <= parts_written[c] | part_bit;
+        end else if (carry_end && cand == 5'(c)) begin
           parts_written[c] <= parts_written[c] | part_bit;
         end
       end

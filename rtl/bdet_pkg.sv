@@ -32,6 +32,7 @@ package bdet_pkg;
     logic [3:0] chan;
     logic       half;
     logic       part;
+    logic       defer;
     logic       collided;
     logic       last;
     logic [7:0] seq;

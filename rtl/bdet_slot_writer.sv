@@ -23,6 +23,7 @@ module bdet_slot_writer (
 
   // claim queue and candidate table
   input  logic [31:0] half_busy,
+  input  logic [15:0] carry_busy,
   output logic        close_req,
   output logic [3:0]  close_chan,
   output logic        close_half,
@@ -73,6 +74,7 @@ module bdet_slot_writer (
   // ==========================================================================
 
   logic opens_slot;
+  logic write_held;
   logic time_end_go;
   logic take_go;
   logic decide_go;
@@ -87,6 +89,11 @@ module bdet_slot_writer (
   // A sample without the start flag on a channel that has had a slot since
   // the core reset, but has none open, has lost its slot start.
   assign opens_slot  = sample_start | (~chan_open[sample_chan] & chan_used[sample_chan]);
+
+  // A sample at index 224 or above waits while a queued part 1 on its
+  // channel carries a deferred part 0, whose samples lie at those indices
+  // of the channel's other half.
+  assign write_held  = carry_busy[sample_chan] & (chan_index[sample_chan][7:5] == 3'b111);
 
   assign take_go     = (state == TAKE) & in_valid;
   assign decide_go   = state == DECIDE;
@@ -167,8 +174,10 @@ module bdet_slot_writer (
             state <= SWEEP;
           end else if (opens_slot) begin
             state <= WAIT_HALF;
-          end else if (chan_open[sample_chan]) begin
+          end else if (chan_open[sample_chan] && !write_held) begin
             state <= WRITE;
+          end else if (chan_open[sample_chan]) begin
+            state <= DECIDE;
           end else begin
             slot_error <= 1'b1;
             state      <= TAKE;
