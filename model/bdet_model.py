@@ -28,7 +28,6 @@ SUM_LIMIT = 65535
 MARGIN_RESET = 64
 SHORT_OFFSET = 224
 SINGLE_OFFSET = 240
-CENTRE_HYPOTHESIS = 8 | (2 << 4)
 
 PILOT_I = 0x16A3C
 PILOT_Q = 0x0D59B
@@ -282,6 +281,7 @@ class Claim:
     hypothesis: int = 0
     strength: int = 0
     tested: bool = False
+    deferred: bool = False
 
 
 @dataclass
@@ -310,6 +310,7 @@ class Candidate:
     store: np.ndarray = field(default_factory=lambda: np.zeros((4, FRAGMENT_BITS), dtype=np.uint8))
     saved: np.ndarray = field(default_factory=lambda: np.zeros((2, 8), dtype=np.uint8))
     waiting: list = field(default_factory=list)
+    deferred: list = field(default_factory=lambda: [None, None])
 
 
 @dataclass
@@ -376,6 +377,7 @@ class Receiver:
         candidate.flags = [[False] * 4 for _ in range(2)]
         candidate.owner = 0
         candidate.waiting = []
+        candidate.deferred = [None, None]
         candidate.best_own = False
         candidate.held = False
 
@@ -418,7 +420,19 @@ class Receiver:
             part=part,
             sequence=sequence,
             packet_start=candidate.start + 4 * (sequence // 4),
+            deferred=self.deferred_fragment(candidate, sequence),
         )
+
+    def deferred_fragment(self, candidate, sequence):
+        """Fragments of the first packet after a write at o >= 224 whose part 0
+        is tested before part 1 of fragment 0: fragment 0, and fragment 1 when
+        its channel is lower than fragment 0's."""
+        if candidate.offset < SHORT_OFFSET or sequence > 1:
+            return False
+        if sequence == 0:
+            return True
+        first, second = fragment_channels(candidate.seed, 2)
+        return second < first
 
     def end_slot_time(self):
         for candidate in self.candidates:
@@ -541,9 +555,8 @@ class Receiver:
             if candidate.sums[winner] > candidate.best_sum:
                 candidate.best_hypothesis = winner
                 candidate.best_sum = int(candidate.sums[winner])
-        if hold:
-            return candidate.best_hypothesis if candidate.best_own else CENTRE_HYPOTHESIS
-        candidate.best_own = True
+        if not hold:
+            candidate.best_own = True
         return candidate.best_hypothesis
 
     def erase(self, claim):
@@ -554,6 +567,22 @@ class Receiver:
     # ------------------------------------------------------------------------
 
     def demodulate(self, claim):
+        # A deferred part 0 is written just ahead of part 1 of its fragment,
+        # at part 1's hypothesis, from the slot before part 1's.
+        candidate = self.candidates[claim.candidate]
+        place = claim.fragment & 1
+        if claim.deferred and claim.part == 0:
+            candidate.deferred[place] = claim
+            return
+        if claim.deferred:
+            early = candidate.deferred[place]
+            assert early is not None and early.fragment == claim.fragment
+            early.hypothesis = claim.hypothesis
+            self.demodulate_part(early)
+            candidate.deferred[place] = None
+        self.demodulate_part(claim)
+
+    def demodulate_part(self, claim):
         candidate = self.candidates[claim.candidate]
         symbols, y_re, y_im = self.derotate(claim, [claim.hypothesis])
         places, z_re, z_im = self.pilot_terms(symbols, y_re, y_im)

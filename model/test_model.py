@@ -76,12 +76,26 @@ def two_packets(offset, seed, bin_index, amplitude, noise, rng_seed, rate_index=
 
 
 def test_single_pilot_first_part():
-    # Part 0 holds pilot 0 alone, where all 64 metrics are equal. The burst
-    # lies at the centre hypothesis, which both packets must take there,
-    # although fragment 1 closes ahead of fragment 0's part 1.
-    sent, receiver = two_packets(241, 0xCC42, 8, 45.0, 0.0, 3, rate_index=2)
+    # Part 0 holds pilot 0 alone, where all 64 metrics are equal, and the
+    # burst lies six frequency steps above the centre. Fragment 1 closes
+    # ahead of fragment 0's part 1, so both of their part 0s are deferred in
+    # the first packet. The second packet's take the best that the first
+    # packet left.
+    sent, receiver = two_packets(240, 0xCC42, 14, 45.0, 0.0, 3, rate_index=1)
     assert receiver.counts["PACKETS_CRC_FAILED"] == 0
     assert [packet.words[1:] for packet in receiver.packets] == sent
+
+
+def test_deferred_parts():
+    receiver = idle_receiver()
+    for offset, seed in ((241, 0xCC42), (245, 0x57B4), (250, 0xA510), (100, 0xCC42)):
+        receiver.staged.update({model.ADDRESS_SEED: seed, model.ADDRESS_OFFSET: offset})
+        receiver.command(3, True)
+        candidate = receiver.candidates[3]
+        first, second = model.fragment_channels(seed, 2)
+        for sequence in range(8):
+            expected = offset >= model.SHORT_OFFSET and (sequence == 0 or (sequence == 1 and second < first))
+            assert receiver.deferred_fragment(candidate, sequence) == expected, (offset, seed, sequence)
 
 
 def test_two_pilot_first_part():
