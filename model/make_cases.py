@@ -680,13 +680,17 @@ def case_late_offsets():
 
     # Offsets of 224 and above leave part 0 of fragment 0 one or two pilots.
     # Candidate 9 is the burst at the centre hypothesis with a fixed seed, and
-    # the others sit at other hypotheses of the grid.
+    # the others sit at other hypotheses of the grid. Fragment 1 of candidate
+    # 7 hops to a lower channel than fragment 0, so its part 0 of 16 symbols
+    # is also tested ahead of fragment 0's part 1.
     late = [(1, 224, 3, 0), (3, 231, 12, 1), (5, 239, 1, 3), (9, 241, 8, 2),
-            (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2)]
+            (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2), (7, 240, 14, 1)]
     entries = []
     for candidate, offset, frequency_bin, rate_bin in late:
         entry = Entry(candidate, offset, 1, slot_times - 1, amplitude=45.0, frequency_bins=[frequency_bin],
                       rate_bins=[rate_bin])
+        if candidate == 7:
+            entry.allowed = TABLE[:, 1] < TABLE[:, 0]
         if candidate == 9:
             entry.allowed = np.zeros(1 << 16, dtype=bool)
             entry.allowed[0xCC42] = True
@@ -696,7 +700,8 @@ def case_late_offsets():
         entry.seed = seed
     return Case("late_offsets", "Clean bursts at offsets 224 to 255, where part 0 of fragment 0 holds "
                 "one or two pilots, each at its own hypothesis, among them candidate 9 at offset 241 with "
-                "seed 0xCC42 at the centre hypothesis.", slot_times, entries, noise=0.0,
+                "seed 0xCC42 at the centre hypothesis and candidate 7 at offset 240 with fragment 1 on "
+                "the lower channel.", slot_times, entries, noise=0.0,
                 seed=8, transmitted=True)
 
 
