@@ -87,14 +87,17 @@ ID   Case                                            Change                     
 ===  ==============================================  ================================================  ===============================================
 C1   A one-bit generation wraps when a candidate is  A write marks the candidate's queued claims       ``rewrite``; CAND_STATUS compared at the end
      written twice while its claims are queued       stale in the queue, in place of the generation    of every case run
-C2   A test that picks the hypothesis next to the    The demodulator takes its phase from the two      ``offsets``, ``back_to_back``; the reference
-     true one turns the phase half a cycle over a    pilots around each symbol, and clean bursts       model's own tests of two packets at offsets
-     fragment, and 10 to 15% of clean bursts         that failed fell to 1.2-3.0%, all at o >= 224.    241 (centre hypothesis, no noise) and 230
-     failed. A part 0 of under three pilots          A packet whose part 0 has under three pilots      (weak burst), which fail with the restart at
-     (o >= 224) cannot choose a hypothesis, and      holds the running best until part 1 of            part 0
+C2   A test that picks the hypothesis next to the    The demodulator takes its phase from the two      ``offsets`` with ``late_offsets``,
+     true one turns the phase half a cycle over a    pilots around each symbol, and clean bursts       ``back_to_back``; the reference model's own
+     fragment, and 10 to 15% of clean bursts         that failed fell to 1.2-3.0%, all at o >= 224.    tests of two packets at offsets 240 (six
+     failed. A part 0 of under three pilots          A packet whose part 0 has under three pilots      frequency steps off, no noise) and 230 (weak
+     (o >= 224) cannot choose a hypothesis, and      holds the running best until part 1 of            burst)
      with pilot 0 alone (o >= 240) all 64 metrics    fragment 0, and its held tests take the
-     are equal and hypothesis 0 wins                 previous packet's best or the centre
-                                                     (specification section 3.8)
+     are equal and hypothesis 0 wins                 previous packet's best. In the first packet
+                                                     after a write these short parts are deferred
+                                                     and written with part 1 of their fragment at
+                                                     its hypothesis (specification sections 3.8 and
+                                                     3.10)
 C3   The design is 90,524 logic cells, 2.8 times     LANES stays at 8; the core grows to 2,541 x       Synthesis record synth_lanes.rst; floorplan
      the planned 32,000, since the queue, table and  1,814 um at 52%; the insertion budget is held     rules check
      per-candidate state hold about 6,500 flops      by a stronger root and trunk

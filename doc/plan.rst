@@ -271,18 +271,18 @@ Offset         Best of its own     First scored test      Hypothesis of the held
 0 to 223       either              part 0 of fragment 0   none held
 224 to 239     no                  part 0 of fragment 0   none held
 224 to 239     yes                 part 1 of fragment 0   running best
-240 to 255     no                  part 1 of fragment 0   hypothesis 40
+240 to 255     no                  part 1 of fragment 0   none, deferred
 240 to 255     yes                 part 1 of fragment 0   running best
 =============  ==================  =====================  =======================
 
 When the first scored test is part 1 of fragment 0, every test of the
 candidate from part 0 of fragment 0 up to it is held. This includes part 0
 of fragment 1 when its slot closes first. A held test stores or adds its sums
-like any other test but leaves the running best as it is. Hypothesis 40
-(fi 8, ri 2) is the centre of the grid, so the first packet after a
-candidate write at o >= 240 is received only when the burst lies within
-three frequency steps of Fc (fi 5 to 11). The held tests of every later
-packet take the best that the previous packet left.
+like any other test but leaves the running best as it is. The held tests of a
+later packet are demodulated at the best that the previous packet left. A
+burst without a best of its own has no such hypothesis, so in its first
+packet the short parts are deferred to part 1 of their fragment (section
+3.10).
 
 3.9 Collisions
 --------------
@@ -310,10 +310,10 @@ nothing.
 -----------------
 
 A part is demodulated at the hypothesis of its test, in two passes over the
-part's samples. The first derotates the part's pilots exactly as a lane does
-and keeps each pilot's own term z_j = (z_re, z_im). The second derotates
-every symbol k of the part and takes its phase reference from the two pilots
-around it::
+part's samples. The deferred parts below are the only exception. The first
+derotates the part's pilots exactly as a lane does and keeps each pilot's own
+term z_j = (z_re, z_im). The second derotates every symbol k of the part and
+takes its phase reference from the two pilots around it::
 
     C(k)  = z_a + z_b
     u_re  = y_re C_re + y_im C_im
@@ -333,6 +333,19 @@ one byte of the fragment. Part 0 then keeps that byte's bits in a saved byte
 for the candidate and the fragment's low bit (two saved bytes a candidate),
 and part 1 merges it into its own write of that byte. Part 0 never writes the
 shared byte.
+
+In the first packet after a candidate write at o >= 224, every part 0 that is
+tested before part 1 of fragment 0 is deferred. These are part 0 of fragment
+0, and part 0 of fragment 1 when fragment 1's channel is lower than fragment
+0's, because its slot then closes first. The claim of a deferred part is
+marked demodulated without a write, and the claim of part 1 of the same
+fragment carries it. The demodulator writes the deferred part 0 from the other
+half of part 1's channel, at part 1's hypothesis, and then part 1 itself.
+Fragment 0 is therefore demodulated at the best of its part 1 alone when
+o >= 240 and of both parts when o is 224 to 239, and the saved byte passes
+from part 0 to part 1 as usual. Part 0's samples lie at indices 224 and above of
+its slot, and the slot writer keeps them while the carrying claim is queued
+(section 4.2).
 
 3.11 Decoding
 -------------
@@ -419,6 +432,14 @@ Closing a slot runs the claim match (section 4.3). The writer takes no further
 sample until the claim queue has room for all of the slot's claims and they
 are pushed.
 
+A sample at index 224 or above waits while the claim queue holds a claim
+that carries a deferred part 0 on the same channel (section 3.10), because
+that part's samples lie at those indices of the channel's other half. The
+carrying claim is pushed at the close of the slot before, so it is queued
+before the channel's next slot opens. At the real rate index 224 comes about
+132,000 core cycles after the slot start, which is normally after the claim
+has been tested and demodulated.
+
 When a slot time ends, every slot that is still open is closed in channel
 order, and the close of channel 15 comes last. It is made even when channel 15
 has no open slot, as an empty close without a claim match, and the slot time
@@ -447,8 +468,9 @@ index 1 lacks sample 0 and is closed after index 255 as usual.
 
 The table holds 32 candidates. Each has an enable, an active flag, the
 offset, the seed, Fc, Rc, the hop state, the channels of the current and the
-previous fragment, the fragment number, the packet parity and a flag that the
-previous fragment has a part 1 in this slot time.
+previous fragment, the fragment number, the packet parity, a flag that the
+previous fragment has a part 1 in this slot time and a flag that the
+candidate sends its first packet since the write.
 
 A candidate write (section 6) loads the staged values and arms the candidate.
 An armed candidate is not active and makes no claims, so a write stops an
@@ -468,8 +490,11 @@ candidate's previous channel (when the previous fragment has a part 1) and its
 current channel. The matches are pushed in candidate order, the previous
 fragment's part 1 ahead of the current fragment's part 0. Each claim carries
 the candidate, the fragment and parity, the channel and half, the part, the
-collided flag (two or more different candidates), the last-claim flag and
-the slot sequence number, which counts the slots that had claims.
+deferred flag, the collided flag (two or more different candidates), the
+last-claim flag and the slot sequence number, which counts the slots that had
+claims. The deferred flag marks both claims of a fragment whose part 0 is
+deferred (section 3.10). It is set from the first-packet flag, the offset,
+the fragment number and, for fragment 1, the channels of fragments 0 and 1.
 
 4.4 Claim queue
 ---------------
@@ -482,7 +507,12 @@ waits for the decoder never holds up the others. All entries of one
 candidate and packet parity become writable together, so the parts of a
 packet are written in queue order, and the packet's last part, which hands
 the packet to the decoder, is written after all the others. The queue counts
-the claims on each slot half, and a half is free when the count is 0.
+the claims on each slot half, and a half is free when the count is 0. It
+also counts, for each channel, the queued claims that carry a deferred part 0,
+for the slot writer (section 4.2). A deferred part 0 is marked done in queue
+order like any other part, and it is written just ahead of the part 1 that
+carries it. Fragment f + 2, which shares the saved byte with fragment f, is
+queued after that part 1, so its part 0 is written later.
 
 The following are errors, which assertions check: a push into a full queue,
 a part marked demodulated while an older entry of its candidate and packet
@@ -510,29 +540,30 @@ compares (cycle 2) and updates the best (cycle 3), and then writes the words
 back. An assertion checks that the best is updated within 5 cycles of the last
 lane result. The hypothesis of each test is written back into its queue entry.
 
-The lane sequencer marks each claim with o >= 224 and o >= 240, and at the
-end of a test's first pass the combiner decides whether the test is held
-(section 3.8). For this it keeps two flags a candidate, which a candidate
-write and a core reset clear: the burst has a best of its own, and the
-running best is held until part 1 of fragment 0. A held test keeps its
-passes out of the compare, so cycle 3 passes on the running best, or
-hypothesis 40, unchanged and writes no best. A test whose candidate is
-written while it runs changes neither flag.
+The lane sequencer marks each claim with o >= 224 and o >= 240, and at the end
+of a test's first pass the combiner decides whether the test is held (section
+3.8). For this it keeps two flags a candidate, which a candidate write and a
+core reset clear: the burst has a best of its own, and the running best is
+held until part 1 of fragment 0. A held test keeps its passes out of the
+compare, so cycle 3 passes on the running best unchanged and writes no best. A
+test whose candidate is written while it runs changes neither flag.
 
 4.7 Demodulator
 ---------------
 
 The demodulator runs the two passes of section 3.10 on frame phase 1 of the
-slot buffer and writes the fragment store with byte enables. It finds its
-next entry by a scan from the queue head, one entry a cycle, which takes the
-first tested entry that it may write and starts again at the head when it
-reaches an untested one. Any event that can make an entry writable also
-starts the scan again at the head: a release by the decoder, a candidate
-write and a change of the decoder's busy candidate. No entry is therefore
-taken ahead of an older writable one. A stale entry is marked done without
-work. The stale flag is checked again before each write and before a packet
-is handed to the decoder, so a candidate write during a demodulation
-discards it.
+slot buffer and writes the fragment store with byte enables. It finds its next
+entry by a scan from the queue head, one entry a cycle, which takes the first
+tested entry that it may write and starts again at the head when it reaches an
+untested one. Any event that can make an entry writable also starts the scan
+again at the head: a release by the decoder, a candidate write and a change of
+the decoder's busy candidate. No entry is therefore taken ahead of an older
+writable one. A stale entry is marked done without work, and so is a deferred
+part 0 when it is taken. A part 1 that carries a deferred part 0 runs the part
+0's two passes first, in the other half of its channel and at its own
+hypothesis, and then its own. The stale flag is checked again before each
+write and before a packet is handed to the decoder, so a candidate write
+during a demodulation discards it.
 
 4.8 Fragment store ownership
 ----------------------------
@@ -635,6 +666,9 @@ pkt_ready low stops the decoder. Completed packets then wait, their
 candidates' next packets wait in the claim queue, the queue fills, the slot
 writer waits for room, the sample FIFO fills and smp_ready falls. No claim is
 lost. The lanes also stop the writer when samples come faster than real time.
+A claim that carries a deferred part 0 can hold the writer at index 224 of a
+slot (section 4.2). That claim is already queued, and it needs only the
+lanes, the demodulator and the decoder, so the wait always ends.
 
 9 Throughput
 ============
