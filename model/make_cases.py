@@ -695,14 +695,20 @@ def case_late_offsets():
             entry.allowed = np.zeros(1 << 16, dtype=bool)
             entry.allowed[0xCC42] = True
         entries.append(entry)
+
+    # Candidate 17 is stopped early in slot time 3, while part 1 of its
+    # fragment 0, which carries the deferred part 0, is still queued.
+    entries.append(Entry(17, 250, 1, 3, expect=[], silent_from=3, stop=3 * SLOT_TIME_SAMPLES + 80,
+                         amplitude=45.0, frequency_bins=[10], rate_bins=[2]))
     plan = Plan(entries, [])
     for entry, seed in zip(entries, plan.solve(rng)):
         entry.seed = seed
     return Case("late_offsets", "Clean bursts at offsets 224 to 255, where part 0 of fragment 0 holds "
                 "one or two pilots, each at its own hypothesis, among them candidate 9 at offset 241 with "
-                "seed 0xCC42 at the centre hypothesis and candidate 7 at offset 240 with fragment 1 on "
-                "the lower channel.", slot_times, entries, noise=0.0,
-                seed=8, transmitted=True)
+                "seed 0xCC42 at the centre hypothesis, candidate 7 at offset 240 with fragment 1 on "
+                "the lower channel, and candidate 17 at offset 250, stopped in its first packet.",
+                slot_times, entries, noise=0.0, unchecked=("CLAIMS_STALE", "TESTS_DONE"), seed=8,
+                transmitted=True)
 
 
 def case_demod_order():
