@@ -180,6 +180,8 @@ module bdet
   entry_t      dm_scan_entry;
   logic        dm_done_valid;
   logic [5:0]  dm_done_index;
+  logic        dm_carry_done;
+  logic [3:0]  dm_carry_done_chan;
 
   // combiner to decoder
   logic [4:0]  er_rd_cand;
@@ -368,7 +370,9 @@ module bdet
     .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
-    .done_index       (dm_done_index)
+    .done_index       (dm_done_index),
+    .carry_done       (dm_carry_done),
+    .carry_done_chan  (dm_carry_done_chan)
   );
 
   // ==========================================================================
@@ -432,6 +436,8 @@ module bdet
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index),
+    .carry_done       (dm_carry_done),
+    .carry_done_chan  (dm_carry_done_chan),
     .cfg_index        (cfg_dm_index),
     .cfg_offset       (cfg_dm_offset),
     .cfg_freq         (cfg_dm_freq),

@@ -36,7 +36,9 @@ module bdet_claim_queue
   input  logic [63:0] scan_one_hot,
   output entry_t      scan_entry,
   input  logic        done_valid,
-  input  logic [5:0]  done_index
+  input  logic [5:0]  done_index,
+  input  logic        carry_done,
+  input  logic [3:0]  carry_done_chan
 );
 
   localparam int HALVES = 32;
@@ -53,7 +55,6 @@ module bdet_claim_queue
   logic [QUEUE_DEPTH-1:0]      entry_stale;
   claim_t [QUEUE_DEPTH-1:0]    entry_claim;
   logic [QUEUE_DEPTH-1:0][4:0] entry_half;
-  logic [QUEUE_DEPTH-1:0]      entry_carry;
   logic [QUEUE_DEPTH-1:0]      entry_stale_next;
   logic [QUEUE_DEPTH-1:0]      entry_write_match;
 
@@ -67,7 +68,6 @@ module bdet_claim_queue
   logic [4:0] push_half;
   logic       count_down_go;
   logic [4:0] count_down_half;
-  logic       count_down_carry;
   logic       queue_clk;
 
   // head_ready is one cycle old, so it is not used in the cycle after a
@@ -97,7 +97,7 @@ module bdet_claim_queue
   // asynchronous reset to a flop only on an edge of its reset or its clock.
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (~rst_n | push_valid | push_load | cand_write | test_take | tested_valid | done_valid | count_down_go | retire),
+    .en      (~rst_n | push_valid | push_load | cand_write | test_take | tested_valid | done_valid | count_down_go | carry_done | retire),
     .test_en (test_en),
     .gclk    (queue_clk)
   );
@@ -119,14 +119,13 @@ module bdet_claim_queue
 
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_load        <= 1'b0;
-      push_load_claim  <= '0;
-      push_pointer     <= '0;
-      push_select      <= '0;
-      push_index       <= '0;
-      count_down_go    <= 1'b0;
-      count_down_half  <= '0;
-      count_down_carry <= 1'b0;
+      push_load       <= 1'b0;
+      push_load_claim <= '0;
+      push_pointer    <= '0;
+      push_select     <= '0;
+      push_index      <= '0;
+      count_down_go   <= 1'b0;
+      count_down_half <= '0;
     end else begin
       push_load     <= push_valid;
       push_select   <= '0;
@@ -138,8 +137,7 @@ module bdet_claim_queue
         push_index                     <= push_pointer[5:0];
       end
       if (done_go) begin
-        count_down_half  <= entry_half[done_index];
-        count_down_carry <= entry_carry[done_index];
+        count_down_half <= entry_half[done_index];
       end
     end
   end
@@ -196,8 +194,9 @@ module bdet_claim_queue
   end
 
   // A part 1 claim that carries its deferred part 0 keeps the tail of the
-  // other half of its channel in use, so the writer holds back indices 224
-  // and above of that channel while the count is not 0.
+  // other half of its channel in use until the demodulator releases it, once
+  // that part is written or the claim ends without it. The writer holds back
+  // indices 224 and above of the channel while the count is not 0.
   for (genvar c = 0; c < 16; c++) begin : g_carry
 
     logic [6:0] count;
@@ -205,7 +204,7 @@ module bdet_claim_queue
     logic       count_down;
 
     assign count_up   = push_load & push_load_claim.part & push_load_claim.defer & (push_load_claim.chan == c);
-    assign count_down = count_down_go & count_down_carry & (count_down_half[4:1] == c);
+    assign count_down = carry_done & (carry_done_chan == c);
 
     always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -276,7 +275,6 @@ module bdet_claim_queue
     assign entry_stale[e] = stale;
     assign entry_claim[e] = claim;
     assign entry_half[e]  = {claim.chan, claim.half};
-    assign entry_carry[e] = claim.part & claim.defer;
 
     assign entry_stale_next[e] = stale | stale_hit;
 

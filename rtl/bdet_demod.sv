@@ -20,6 +20,8 @@ module bdet_demod
   input  entry_t      scan_entry,
   output logic        done_valid,
   output logic [5:0]  done_index,
+  output logic        carry_done,
+  output logic [3:0]  carry_done_chan,
 
   // candidate configuration
   output logic [4:0]  cfg_index,
@@ -112,7 +114,7 @@ module bdet_demod
   // reloads its scan register from the unchanged scan_index once it stops.
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (working | scan_active | fetch_valid | scan_decide | dec_release | cand_write | done_valid),
+    .en      (working | scan_active | fetch_valid | scan_decide | dec_release | cand_write | done_valid | carry_done),
     .test_en (test_en),
     .gclk    (demod_clk)
   );
@@ -658,27 +660,30 @@ module bdet_demod
 
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= SCAN;
-      head         <= '0;
-      fetch_valid  <= 1'b0;
-      scan_decide  <= 1'b0;
-      done_valid   <= 1'b0;
-      done_index   <= '0;
-      entry_index  <= '0;
-      cand         <= '0;
-      frag         <= '0;
-      parity       <= 1'b0;
-      chan         <= '0;
-      half         <= 1'b0;
-      part         <= 1'b0;
-      carry        <= 1'b0;
-      skip         <= 1'b0;
-      seq          <= '0;
-      hyp          <= '0;
-      abort        <= 1'b0;
-      pass         <= 1'b0;
+      state           <= SCAN;
+      head            <= '0;
+      fetch_valid     <= 1'b0;
+      scan_decide     <= 1'b0;
+      done_valid      <= 1'b0;
+      done_index      <= '0;
+      carry_done      <= 1'b0;
+      carry_done_chan <= '0;
+      entry_index     <= '0;
+      cand            <= '0;
+      frag            <= '0;
+      parity          <= 1'b0;
+      chan            <= '0;
+      half            <= 1'b0;
+      part            <= 1'b0;
+      carry           <= 1'b0;
+      skip            <= 1'b0;
+      seq             <= '0;
+      hyp             <= '0;
+      abort           <= 1'b0;
+      pass            <= 1'b0;
     end else begin
       done_valid <= 1'b0;
+      carry_done <= 1'b0;
 
       // The queue register still holds the entry of the last scan step in
       // CONFIG, so its stale bit is ignored until PASS_START.
@@ -725,8 +730,10 @@ module bdet_demod
                 head <= next_pointer;
               end
             end else if (scan_stale) begin
-              done_valid <= 1'b1;
-              done_index <= scanned_pointer;
+              done_valid      <= 1'b1;
+              done_index      <= scanned_pointer;
+              carry_done      <= scanned.claim.part & scanned.claim.defer;
+              carry_done_chan <= scanned.claim.chan;
               if (scanned_pointer == head) begin
                 head <= next_pointer;
               end else begin
@@ -760,18 +767,21 @@ module bdet_demod
           end
         end
 
-        // CONFIG again after a carried part 0 reloads the saved byte that
-        // it has just stored.
+        // Once a carried part 0 is written its slot samples are released
+        // to the writer, and CONFIG again reloads the saved byte that it has
+        // just stored.
         running: begin
           if (pass_end) begin
             if (!pass) begin
               pass  <= 1'b1;
               state <= PASS_START;
             end else if (carry) begin
-              carry <= 1'b0;
-              part  <= 1'b1;
-              half  <= ~half;
-              state <= CONFIG;
+              carry           <= 1'b0;
+              part            <= 1'b1;
+              half            <= ~half;
+              state           <= CONFIG;
+              carry_done      <= 1'b1;
+              carry_done_chan <= chan;
             end else if (last_part) begin
               state <= REQUEST;
             end else begin
@@ -787,11 +797,13 @@ module bdet_demod
         end
 
         finishing: begin
-          done_valid   <= 1'b1;
-          done_index   <= entry_index;
-          state        <= SCAN;
+          done_valid      <= 1'b1;
+          done_index      <= entry_index;
+          carry_done      <= carry;
+          carry_done_chan <= chan;
+          state           <= SCAN;
           if (entry_index == head) begin
-            head         <= head + 6'd1;
+            head <= head + 6'd1;
           end
         end
       endcase
