@@ -343,9 +343,9 @@ fragment carries it. The demodulator writes the deferred part 0 from the other
 half of part 1's channel, at part 1's hypothesis, and then part 1 itself.
 Fragment 0 is therefore demodulated at the best of its part 1 alone when
 o >= 240 and of both parts when o is 224 to 239, and the saved byte passes
-from part 0 to part 1 as usual. Part 0's samples lie at indices 224 and above of
-its slot, and the slot writer keeps them while the carrying claim is queued
-(section 4.2).
+from part 0 to part 1 as usual. Part 0's samples lie at indices 224 and above
+of its slot, and the slot writer keeps them until the carrying claim has
+written that part (section 4.2).
 
 3.11 Decoding
 -------------
@@ -432,13 +432,14 @@ Closing a slot runs the claim match (section 4.3). The writer takes no further
 sample until the claim queue has room for all of the slot's claims and they
 are pushed.
 
-A sample at index 224 or above waits while the claim queue holds a claim
-that carries a deferred part 0 on the same channel (section 3.10), because
-that part's samples lie at those indices of the channel's other half. The
-carrying claim is pushed at the close of the slot before, so it is queued
-before the channel's next slot opens. At the real rate index 224 comes about
-132,000 core cycles after the slot start, which is normally after the claim
-has been tested and demodulated.
+A sample at index 224 or above waits while a claim that carries a deferred
+part 0 on the same channel (section 3.10) has not yet written it, because that
+part's samples lie at those indices of the channel's other half. The carrying
+claim is pushed at the close of the slot before, so it is queued before the
+channel's next slot opens. At the real rate index 224 comes about 132,000 core
+cycles after the slot start. The carrying claim is then normally demodulated,
+since even at full load the claims of a slot time are tested within 131,072
+cycles and its part 0 is written first.
 
 When a slot time ends, every slot that is still open is closed in channel
 order, and the close of channel 15 comes last. It is made even when channel 15
@@ -503,16 +504,17 @@ The queue holds 64 claims in push order. An entry stays until it has been
 tested, combined and demodulated. A candidate write marks every queued claim
 of that candidate stale. The lanes test entries in order. The demodulator
 takes the oldest tested entry that it may write (section 4.8), so a part that
-waits for the decoder never holds up the others. All entries of one
-candidate and packet parity become writable together, so the parts of a
-packet are written in queue order, and the packet's last part, which hands
-the packet to the decoder, is written after all the others. The queue counts
-the claims on each slot half, and a half is free when the count is 0. It
-also counts, for each channel, the queued claims that carry a deferred part 0,
-for the slot writer (section 4.2). A deferred part 0 is marked done in queue
-order like any other part, and it is written just ahead of the part 1 that
-carries it. Fragment f + 2, which shares the saved byte with fragment f, is
-queued after that part 1, so its part 0 is written later.
+waits for the decoder never holds up the others. All entries of one candidate
+and packet parity become writable together, so the parts of a packet are
+written in queue order, and the packet's last part, which hands the packet to
+the decoder, is written after all the others. The queue counts the claims on
+each slot half, and a half is free when the count is 0. It also counts, for
+each channel, the claims that carry a deferred part 0 and have not yet written
+it, for the slot writer (section 4.2). The demodulator releases each one when
+that part is written or when the claim ends without it. A deferred part 0 is
+marked done in queue order like any other part, and it is written just ahead
+of the part 1 that carries it. Fragment f + 2, which shares the saved byte
+with fragment f, is queued after that part 1, so its part 0 is written later.
 
 The following are errors, which assertions check: a push into a full queue,
 a part marked demodulated while an older entry of its candidate and packet
