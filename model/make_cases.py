@@ -680,24 +680,35 @@ def case_late_offsets():
 
     # Offsets of 224 and above leave part 0 of fragment 0 one or two pilots.
     # Candidate 9 is the burst at the centre hypothesis with a fixed seed, and
-    # the others sit at other hypotheses of the grid.
+    # the others sit at other hypotheses of the grid. Fragment 1 of candidate
+    # 7 hops to a lower channel than fragment 0, so its part 0 of 16 symbols
+    # is also tested ahead of fragment 0's part 1.
     late = [(1, 224, 3, 0), (3, 231, 12, 1), (5, 239, 1, 3), (9, 241, 8, 2),
-            (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2)]
+            (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2), (7, 240, 14, 1)]
     entries = []
     for candidate, offset, frequency_bin, rate_bin in late:
         entry = Entry(candidate, offset, 1, slot_times - 1, amplitude=45.0, frequency_bins=[frequency_bin],
                       rate_bins=[rate_bin])
+        if candidate == 7:
+            entry.allowed = TABLE[:, 1] < TABLE[:, 0]
         if candidate == 9:
             entry.allowed = np.zeros(1 << 16, dtype=bool)
             entry.allowed[0xCC42] = True
         entries.append(entry)
+
+    # Candidate 17 is stopped early in slot time 3, while part 1 of its
+    # fragment 0, which carries the deferred part 0, is still queued.
+    entries.append(Entry(17, 250, 1, 3, expect=[], silent_from=3, stop=3 * SLOT_TIME_SAMPLES + 80,
+                         amplitude=45.0, frequency_bins=[10], rate_bins=[2]))
     plan = Plan(entries, [])
     for entry, seed in zip(entries, plan.solve(rng)):
         entry.seed = seed
     return Case("late_offsets", "Clean bursts at offsets 224 to 255, where part 0 of fragment 0 holds "
                 "one or two pilots, each at its own hypothesis, among them candidate 9 at offset 241 with "
-                "seed 0xCC42 at the centre hypothesis.", slot_times, entries, noise=0.0,
-                seed=8, transmitted=True)
+                "seed 0xCC42 at the centre hypothesis, candidate 7 at offset 240 with fragment 1 on "
+                "the lower channel, and candidate 17 at offset 250, stopped in its first packet.",
+                slot_times, entries, noise=0.0, unchecked=("CLAIMS_STALE", "TESTS_DONE"), seed=8,
+                transmitted=True)
 
 
 def case_demod_order():

@@ -167,6 +167,7 @@ module bdet
   claim_t      push_claim;
   logic [6:0]  queue_room;
   logic [31:0] half_busy;
+  logic [15:0] carry_busy;
   logic        test_valid;
   logic [5:0]  test_index;
   claim_t      test_claim;
@@ -180,6 +181,8 @@ module bdet
   entry_t      dm_scan_entry;
   logic        dm_done_valid;
   logic [5:0]  dm_done_index;
+  logic        dm_carry_done;
+  logic [3:0]  dm_carry_done_chan;
 
   // combiner to decoder
   logic [4:0]  er_rd_cand;
@@ -268,6 +271,7 @@ module bdet
     .wr_sample   (wr_sample),
     .wr_ack      (wr_ack),
     .half_busy   (half_busy),
+    .carry_busy  (carry_busy),
     .close_req   (close_req),
     .close_chan  (close_chan),
     .close_half  (close_half),
@@ -352,6 +356,7 @@ module bdet
     .push_claim       (push_claim),
     .room             (queue_room),
     .half_busy        (half_busy),
+    .carry_busy       (carry_busy),
     .cand_write       (cand_write),
     .cand_write_index (cand_write_index),
     .test_valid       (test_valid),
@@ -366,7 +371,9 @@ module bdet
     .scan_one_hot     (dm_scan_one_hot),
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
-    .done_index       (dm_done_index)
+    .done_index       (dm_done_index),
+    .carry_done       (dm_carry_done),
+    .carry_done_chan  (dm_carry_done_chan)
   );
 
   // ==========================================================================
@@ -430,6 +437,8 @@ module bdet
     .scan_entry       (dm_scan_entry),
     .done_valid       (dm_done_valid),
     .done_index       (dm_done_index),
+    .carry_done       (dm_carry_done),
+    .carry_done_chan  (dm_carry_done_chan),
     .cfg_index        (cfg_dm_index),
     .cfg_offset       (cfg_dm_offset),
     .cfg_freq         (cfg_dm_freq),

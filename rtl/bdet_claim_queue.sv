@@ -15,6 +15,7 @@ module bdet_claim_queue
   input  claim_t      push_claim,
   output logic [6:0]  room,
   output logic [31:0] half_busy,
+  output logic [15:0] carry_busy,
 
   // candidate writes
   input  logic        cand_write,
@@ -35,7 +36,9 @@ module bdet_claim_queue
   input  logic [63:0] scan_one_hot,
   output entry_t      scan_entry,
   input  logic        done_valid,
-  input  logic [5:0]  done_index
+  input  logic [5:0]  done_index,
+  input  logic        carry_done,
+  input  logic [3:0]  carry_done_chan
 );
 
   localparam int HALVES = 32;
@@ -94,7 +97,7 @@ module bdet_claim_queue
   // asynchronous reset to a flop only on an edge of its reset or its clock.
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (~rst_n | push_valid | push_load | cand_write | test_take | tested_valid | done_valid | count_down_go | retire),
+    .en      (~rst_n | push_valid | push_load | cand_write | test_take | tested_valid | done_valid | count_down_go | carry_done | retire),
     .test_en (test_en),
     .gclk    (queue_clk)
   );
@@ -187,6 +190,33 @@ module bdet_claim_queue
     end
 
     assign half_busy[h] = count != 7'd0;
+
+  end
+
+  // A part 1 claim that carries its deferred part 0 keeps the tail of the
+  // other half of its channel in use until the demodulator releases it, once
+  // that part is written or the claim ends without it. The writer holds back
+  // indices 224 and above of the channel while the count is not 0.
+  for (genvar c = 0; c < 16; c++) begin : g_carry
+
+    logic [6:0] count;
+    logic       count_up;
+    logic       count_down;
+
+    assign count_up   = push_load & push_load_claim.part & push_load_claim.defer & (push_load_claim.chan == c);
+    assign count_down = carry_done & (carry_done_chan == c);
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (count_up && !count_down) begin
+        count <= count + 7'd1;
+      end else if (count_down && !count_up) begin
+        count <= count - 7'd1;
+      end
+    end
+
+    assign carry_busy[c] = count != 7'd0;
 
   end
 

@@ -20,6 +20,8 @@ module bdet_demod
   input  entry_t      scan_entry,
   output logic        done_valid,
   output logic [5:0]  done_index,
+  output logic        carry_done,
+  output logic [3:0]  carry_done_chan,
 
   // candidate configuration
   output logic [4:0]  cfg_index,
@@ -112,7 +114,7 @@ module bdet_demod
   // reloads its scan register from the unchanged scan_index once it stops.
   bdet_clock_gate u_gate (
     .clk     (clk),
-    .en      (working | scan_active | fetch_valid | scan_decide | dec_release | cand_write | done_valid),
+    .en      (working | scan_active | fetch_valid | scan_decide | dec_release | cand_write | done_valid | carry_done),
     .test_en (test_en),
     .gclk    (demod_clk)
   );
@@ -238,6 +240,8 @@ module bdet_demod
   logic [3:0]  chan;
   logic        half;
   logic        part;
+  logic        carry;
+  logic        skip;
   logic [7:0]  seq;
   logic [5:0]  hyp;
   logic        abort;
@@ -656,25 +660,30 @@ module bdet_demod
 
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= SCAN;
-      head         <= '0;
-      fetch_valid  <= 1'b0;
-      scan_decide  <= 1'b0;
-      done_valid   <= 1'b0;
-      done_index   <= '0;
-      entry_index  <= '0;
-      cand         <= '0;
-      frag         <= '0;
-      parity       <= 1'b0;
-      chan         <= '0;
-      half         <= 1'b0;
-      part         <= 1'b0;
-      seq          <= '0;
-      hyp          <= '0;
-      abort        <= 1'b0;
-      pass         <= 1'b0;
+      state           <= SCAN;
+      head            <= '0;
+      fetch_valid     <= 1'b0;
+      scan_decide     <= 1'b0;
+      done_valid      <= 1'b0;
+      done_index      <= '0;
+      carry_done      <= 1'b0;
+      carry_done_chan <= '0;
+      entry_index     <= '0;
+      cand            <= '0;
+      frag            <= '0;
+      parity          <= 1'b0;
+      chan            <= '0;
+      half            <= 1'b0;
+      part            <= 1'b0;
+      carry           <= 1'b0;
+      skip            <= 1'b0;
+      seq             <= '0;
+      hyp             <= '0;
+      abort           <= 1'b0;
+      pass            <= 1'b0;
     end else begin
       done_valid <= 1'b0;
+      carry_done <= 1'b0;
 
       // The queue register still holds the entry of the last scan step in
       // CONFIG, so its stale bit is ignored until PASS_START.
@@ -685,15 +694,19 @@ module bdet_demod
       end
 
       // Every decision step loads the claim fields, which keeps the take
-      // decision off their enables. They are used only after a take.
+      // decision off their enables. They are used only after a take. A
+      // deferred part 0 is finished without work, and the part 1 that
+      // carries it starts with it, in the other half of its channel.
       if (scanning && scan_decide) begin
         entry_index <= scanned_pointer;
         cand        <= scan_cand;
         frag        <= scanned.claim.frag;
         parity      <= scanned.claim.parity;
         chan        <= scanned.claim.chan;
-        half        <= scanned.claim.half;
-        part        <= scanned.claim.part;
+        half        <= scanned.claim.half ^ (scanned.claim.part & scanned.claim.defer);
+        part        <= scanned.claim.part & ~scanned.claim.defer;
+        carry       <= scanned.claim.part & scanned.claim.defer;
+        skip        <= ~scanned.claim.part & scanned.claim.defer;
         seq         <= scanned.claim.seq;
         hyp         <= scanned.hyp;
         abort       <= cand_write & (cand_write_index == scan_cand);
@@ -717,14 +730,20 @@ module bdet_demod
                 head <= next_pointer;
               end
             end else if (scan_stale) begin
-              done_valid <= 1'b1;
-              done_index <= scanned_pointer;
+              done_valid      <= 1'b1;
+              done_index      <= scanned_pointer;
+              carry_done      <= scanned.claim.part & scanned.claim.defer;
+              carry_done_chan <= scanned.claim.chan;
               if (scanned_pointer == head) begin
                 head <= next_pointer;
               end else begin
                 fetch_valid <= 1'b0;
                 scan_decide <= 1'b0;
               end
+            end else if (take && scanned.claim.defer && !scanned.claim.part) begin
+              fetch_valid <= 1'b0;
+              scan_decide <= 1'b0;
+              state       <= FINISH;
             end else if (take) begin
               fetch_valid <= 1'b0;
               scan_decide <= 1'b0;
@@ -748,11 +767,21 @@ module bdet_demod
           end
         end
 
+        // Once a carried part 0 is written its slot samples are released
+        // to the writer, and CONFIG again reloads the saved byte that it has
+        // just stored.
         running: begin
           if (pass_end) begin
             if (!pass) begin
               pass  <= 1'b1;
               state <= PASS_START;
+            end else if (carry) begin
+              carry           <= 1'b0;
+              part            <= 1'b1;
+              half            <= ~half;
+              state           <= CONFIG;
+              carry_done      <= 1'b1;
+              carry_done_chan <= chan;
             end else if (last_part) begin
               state <= REQUEST;
             end else begin
@@ -768,11 +797,13 @@ module bdet_demod
         end
 
         finishing: begin
-          done_valid   <= 1'b1;
-          done_index   <= entry_index;
-          state        <= SCAN;
+          done_valid      <= 1'b1;
+          done_index      <= entry_index;
+          carry_done      <= carry;
+          carry_done_chan <= chan;
+          state           <= SCAN;
           if (entry_index == head) begin
-            head         <= head + 6'd1;
+            head <= head + 6'd1;
           end
         end
       endcase
@@ -956,13 +987,15 @@ module bdet_demod
   // ==========================================================================
 
   // Parts written of each candidate's owner packet, read by the assertion
-  // only and removed in synthesis. The last part is checked in REQUEST,
-  // before its own FINISH.
+  // only and removed in synthesis, as skip is. The last part is checked in
+  // REQUEST, before its own FINISH.
   logic [CANDIDATES-1:0][7:0] parts_written;
   logic [7:0]                 part_bit;
   logic [7:0]                 parts_needed;
+  logic                       carry_end;
 
   assign part_bit     = 8'd1 << {frag, part};
+  assign carry_end    = running & pass_end & pass & carry & ~write_killed;
   assign parts_needed = (offset == 8'd0) ? 8'h55 : 8'hFF;
 
   always_ff @(posedge demod_clk or negedge rst_n) begin
@@ -974,7 +1007,9 @@ module bdet_demod
           parts_written[c] <= '0;
         end else if (request_go && cand == 5'(c)) begin
           parts_written[c] <= '0;
-        end else if (finishing && !abort && !last_part && cand == 5'(c)) begin
+        end else if (finishing && !abort && !skip && !last_part && cand == 5'(c)) begin
+          parts_written[c] <= parts_written[c] | part_bit;
+        end else if (carry_end && cand == 5'(c)) begin
           parts_written[c] <= parts_written[c] | part_bit;
         end
       end
