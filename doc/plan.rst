@@ -878,6 +878,10 @@ e1f3c7c  The decoder neither releases nor clears the flags    Failing test: the 
 132d08d  The running best is held through a packet's part 0   Failing test: the bench's offsets run
          of fragment 0 when that part cannot choose a         (late_offsets case) and the model's own
          hypothesis (section 3.8)                             tests at o = 241 and 230 lost packets
+bd2b1e6  In a burst's first packet at o >= 224 a short part   Failing test: late_offsets lost the
+6d7d504  0 is carried by part 1's claim and written at its    first packets at offsets 240 and 245,
+         hypothesis, and the slot writer keeps its samples    whose short parts took the centre
+         (sections 3.10, 4.2)                                 hypothesis
 02decea  The demodulator's scan restarts at the queue head    Failing test: the bench's back_to_back
          on every change of eligibility (sections 4.4, 4.7)   run (demod_order case) lost packet 1
 ebcaebf  The AXI slave's readies are held off from the core   Failing test: the bench's reset_core run
@@ -898,7 +902,7 @@ f93ac3f  The slot writer ends each slot time itself, opens a  Failing test: the 
 =======  ===================================================  ==========================================
 
 The changes from 132d08d on mend defects of the frozen RTL. They add about
-130 flops and change the resets' edges, so no layout figure in the run
+350 flops and change the resets' edges, so no layout figure in the run
 records comes from them until the next full build.
 
 The first change (e1f3c7c) adds one register and an AND term on the
