@@ -102,6 +102,24 @@ C2   A test that picks the hypothesis next to the    The demodulator takes its p
 C3   The design is 90,524 logic cells, 2.8 times     LANES stays at 8; the core grows to 2,541 x       Synthesis record synth_lanes.rst; floorplan
      the planned 32,000, since the queue, table and  1,814 um at 52%; the insertion budget is held     rules check
      per-candidate state hold about 6,500 flops      by a stronger root and trunk
+C4   An AXI request readied before the slave can     The core reset synchronizer has seven stages,     ``reset_core`` (60 requests raised from c1 to
+     see a core reset completes after the core has   the readies are held off from its second, and     c8, both axi_clk phases, and requests held over
+     entered reset (5 of 45 requests in a sweep)     the last read of a core register is captured      the release)
+                                                     a cycle before the clears (specification 2.2)
+C5   A sample reset in mid-traffic loses a slot's    The slot writer ends each slot time itself,       ``reset_sample`` (sample resets in a slot, at a
+     samples, so the slot closes in the next slot    closes short slots at its end, opens a slot       slot-time boundary, with the next slot time's
+     time against the wrong channels, or loses the   whose start was lost at index 1, and ends a       starts in the FIFO, and at core_clk edges)
+     slot starts, so the block hangs or SLOT_TIME    slot time when a channel opens twice
+     falls one behind for good                       (specification 4.2, 4.3)
+C6   The demodulator takes a younger part of a       The scan restarts at the queue head on every      ``back_to_back`` (``demod_order`` case);
+     packet before an older one when an entry        change of eligibility (specification 4.4, 4.7)    assertions on per-packet order and on the
+     becomes writable behind the scan pointer, and                                                     hand-over to the decoder
+     the shared byte is corrupted
+C7   Timing analysis does not follow a register's    The core reads the AXI reset from its             A reading of the RTL for every register that
+     clear, yet the core's commit, MARGIN, the       synchronizer as data, MARGIN and the staging      one reset clears and another logic reads;
+     packet port and the sample FIFO's read side     registers reset on a clock edge, the packet       ``reset_core``, ``reset_axi``, ``reset_sample``
+     depended on clears of another domain or of      port closes on a clock edge at c3, and the        and the smp_ready edge monitor in every run
+     the consumer's side                             read side is flushed on a core_clk edge
 ===  ==============================================  ================================================  ===============================================
 
 4 Reading of the changes after the freeze
