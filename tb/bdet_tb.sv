@@ -636,25 +636,26 @@ module bdet_tb;
     return core_rst_n ? core_high_edges + 1 : 0;
   endfunction
 
-  // The core enters reset on edge cN and leaves it on edge rM. N and M are
-  // +core_entry_edge and +core_leave_edge. The AXI port takes its last
-  // request two edges before the entry and its first four edges after the
-  // leave, on the later edge of each pair when c1 or r1 is not an AXI edge.
-  int core_entry_edge = 6;
-  int core_leave_edge = 6;
+  // The core enters reset on edge cN and leaves it on edge rM, with N and M
+  // from +core_entry_edge and +core_leave_edge. The AXI port takes its last
+  // request on c(N-4) or c(N-3) and its first on r(M+4) or r(M+3), the
+  // first of each pair when c1 or r1 is also an AXI edge. Checks run on AXI
+  // edges only, so the later edge of each pair serves as the limit.
+  int core_entry_edge = 7;
+  int core_leave_edge = 7;
 
   function automatic int last_accept_edge();
-    return core_entry_edge - 2;
+    return core_entry_edge - 3;
   endfunction
 
   function automatic int first_accept_edge();
     return core_leave_edge + 4;
   endfunction
 
-  // The packet port closes three edges ahead of the entry (c3 by default)
-  // and stays closed until the core has left reset.
+  // The packet port closes four edges ahead of the entry (c3) and stays
+  // closed until the core has left reset.
   function automatic int packet_close_edge();
-    return core_entry_edge - 3;
+    return core_entry_edge - 4;
   endfunction
 
   // every packet port output 0 on the edges after the close
@@ -717,7 +718,7 @@ module bdet_tb;
 
   // the edge that takes a request held over the last core reset
   function automatic int expected_first_accept();
-    return release_on_axi_edge ? first_accept_edge() - 1 : first_accept_edge();
+    return release_on_axi_edge ? first_accept_edge() : first_accept_edge() - 1;
   endfunction
 
   // AXI reset edges
@@ -1761,8 +1762,8 @@ module bdet_tb;
   // One request is raised on an AXI edge, and core_rst_n falls delay core
   // cycles later (earlier when negative), 1 ns after a core_clk edge, so odd
   // delays put the fall between AXI edges. The request must be taken by edge
-  // c4 or else on r9 or r10, and so must a STATUS read offered in the AXI
-  // cycle in which the core leaves.
+  // c4 or else on r11 or r10, and so must a STATUS read offered in the first
+  // core cycle after the release.
   task automatic entry_trial(input int kind, input int delay, input logic [31:0] value,
                              output int outcome);
     realtime     taken;
@@ -1822,23 +1823,21 @@ module bdet_tb;
           if ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready))
             taken = $realtime;
           #(DRIVE_NS);
-          if (taken != 0) begin
+          if (taken != 0 && kind == 0)
             s_axi_arvalid = 1'b0;
+          if (taken != 0 && kind != 0) begin
             s_axi_awvalid = 1'b0;
             s_axi_wvalid  = 1'b0;
           end
         end
       end
 
-      // a fresh read once the core leaves, for the write trials
+      // a fresh read just after r1, for the write trials
       if (kind != 0) begin
         wait (!core_rst_n);
         wait (core_rst_n);
-        wait (core_leave_time > core_entry_time && !core_entered);
-        if (!axi_clk)
-          @(posedge axi_clk);
+        @(posedge core_clk);
         #(DRIVE_NS);
-        wait (!s_axi_arvalid);
         s_axi_araddr  = REG_STATUS;
         s_axi_arvalid = 1'b1;
         edges = 0;
@@ -1888,12 +1887,12 @@ module bdet_tb;
                       taken - core_entry_time, data));
     if (kind != 0) begin
       if (fresh_taken == 0)
-        error("STATUS read offered as the core left reset was not taken");
+        error("STATUS read offered after r1 was not taken");
       else if (release_edge(fresh_taken) != expected_first_accept())
-        error($sformatf("STATUS read offered as the core left reset taken at core edge r%0d, expected r%0d",
+        error($sformatf("STATUS read offered after r1 taken at core edge r%0d, expected r%0d",
                         release_edge(fresh_taken), expected_first_accept()));
       else if (fresh_data[0] !== 1'b0)
-        error($sformatf("STATUS read offered as the core left reset returned 0x%08h", fresh_data));
+        error($sformatf("STATUS read offered after r1 returned 0x%08h", fresh_data));
       expect_register((kind == 1) ? REG_MARGIN : REG_CAND_COMMAND, value,
                       $sformatf("%s with core_rst_n falling %0d core cycles after it", entry_kind_name(kind), delay));
     end
@@ -3014,9 +3013,9 @@ module bdet_tb;
     if ($value$plusargs("rate=%d", rate_override) == 0)
       rate_override = -1;
     if ($value$plusargs("core_entry_edge=%d", core_entry_edge) == 0)
-      core_entry_edge = 6;
+      core_entry_edge = 7;
     if ($value$plusargs("core_leave_edge=%d", core_leave_edge) == 0)
-      core_leave_edge = 6;
+      core_leave_edge = 7;
     case (test_name)
       "workload", "overload":                     cycle_limit = 3_000_000;
       "idle":                                     cycle_limit = 1_000_000;
