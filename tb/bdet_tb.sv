@@ -613,6 +613,7 @@ module bdet_tb;
   int core_low_edges    = 0;
   int core_high_edges   = 0;
   int core_reset_length = 0;
+  int core_fall_edges   = 0;
   bit checks_on         = 1'b0;
 
   always @(posedge core_clk) begin
@@ -624,6 +625,7 @@ module bdet_tb;
       core_high_edges <= core_high_edges + 1;
       core_low_edges  <= 0;
     end
+    core_fall_edges <= core_fall_edge();
   end
 
   // n at edge cn, else 0
@@ -634,6 +636,20 @@ module bdet_tb;
   // n at edge rn, else 0
   function automatic int core_r_edge();
     return core_rst_n ? core_high_edges + 1 : 0;
+  endfunction
+
+  // edges from c1 of the last core reset on, c1 counted as 1, else 0
+  function automatic int core_fall_edge();
+    if (!core_rst_n && core_low_edges == 0)
+      return 1;
+    return (core_fall_edges == 0) ? 0 : core_fall_edges + 1;
+  endfunction
+
+  // Windows run from edge after + 1, counted from c1, through edge
+  // r(through). A pulse shorter than the entry count reaches the core with
+  // its own length and keeps the same windows.
+  function automatic bit core_window(input int after, input int through);
+    return core_fall_edge() > after && (!core_rst_n || core_fall_edge() <= core_reset_length + through);
   endfunction
 
   // The core enters reset on edge cN and leaves it on edge rM, with N and M
@@ -660,15 +676,13 @@ module bdet_tb;
 
   // every packet port output 0 on the edges after the close
   function automatic bit packet_closed();
-    return core_c_edge() > packet_close_edge()
-        || (core_r_edge() > 0 && core_r_edge() <= core_leave_edge && core_reset_length >= core_entry_edge);
+    return core_window(packet_close_edge(), core_leave_edge);
   endfunction
 
   // AXI readies low from the edge after the last acceptance up to the edge
   // before the first
   function automatic bit axi_closed_by_core();
-    return core_c_edge() > last_accept_edge()
-        || (core_r_edge() > 0 && core_r_edge() <= first_accept_edge() - 2 && core_reset_length >= core_entry_edge);
+    return core_window(last_accept_edge(), first_accept_edge() - 2);
   endfunction
 
   int      entry_low_edges      = 0;
@@ -684,21 +698,21 @@ module bdet_tb;
     if (!core_rst_n) begin
       entry_low_edges++;
       entry_high_edges = 0;
-      if (entry_low_edges == core_entry_edge) begin
-        core_entered    = 1'b1;
-        core_entry_time = $realtime;
-      end
     end else begin
       entry_high_edges++;
       entry_low_edges = 0;
-      if (core_entered && entry_high_edges == 1) begin
+      if (entry_high_edges == 1 && core_fall_edge() > 0) begin
         core_release_time   = $realtime;
         release_on_axi_edge = axi_clk;
       end
-      if (core_entered && entry_high_edges == core_leave_edge) begin
-        core_entered    = 1'b0;
-        core_leave_time = $realtime;
-      end
+    end
+    if (core_fall_edge() == core_entry_edge) begin
+      core_entered    = 1'b1;
+      core_entry_time = $realtime;
+    end
+    if (core_rst_n && core_entered && entry_high_edges == core_leave_edge) begin
+      core_entered    = 1'b0;
+      core_leave_time = $realtime;
     end
 
     // axi_clk is already high at a shared rising edge
@@ -1918,6 +1932,84 @@ module bdet_tb;
                trials, ENTRY_FIRST, ENTRY_LAST, core_entry_edge, core_leave_edge, counts[0], counts[1], counts[2], counts[3]));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Core resets shorter than the synchronizer
+  // --------------------------------------------------------------------------
+
+  localparam int SHORT_FIRST = 2;
+  localparam int SHORT_LAST  = 3;
+
+  realtime ready_fall_time = 0;
+  realtime ready_rise_time = 0;
+
+  always @(negedge smp_ready) ready_fall_time = $realtime;
+  always @(posedge smp_ready) ready_rise_time = $realtime;
+
+  // core_rst_n falls 1 ns after an AXI edge, so c1 is not one, and the read
+  // is raised after edge 4 from c1, past the last acceptance, so it must be
+  // held over the reset. The core's stay in reset is seen at smp_ready,
+  // which must fall just after edge 7 from c1 and rise on the third
+  // sample_clk edge after the core has left.
+  task automatic core_reset_pulse(input int length);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          waited;
+    realtime     fall_time;
+    waited = 0;
+    while (!smp_ready && waited < 64) begin
+      @(posedge sample_clk);
+      waited++;
+    end
+    if (!smp_ready)
+      error("smp_ready low ahead of a short core reset");
+
+    axi_acquire();
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    core_rst_n = 1'b0;
+    fall_time  = $realtime;
+    fork
+      begin
+        repeat (length) @(posedge core_clk);
+        #(DRIVE_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge core_clk);
+        #(DRIVE_NS);
+        axi_read_body(REG_STATUS, 1'b1, data, response);
+      end
+    join
+    axi_release();
+    waited = 0;
+    while ((core_entered || smp_ready !== 1'b1 || core_leave_time < fall_time) && waited < 256) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    if (core_entry_time < fall_time || ready_fall_time != core_entry_time)
+      error($sformatf("smp_ready fell %0.2f ns off edge %0d from c1 of a %0d-edge core reset",
+                      ready_fall_time - core_entry_time, core_entry_edge, length));
+    if (sample_edges_between(core_leave_time, ready_rise_time) != SAMPLE_AFTER_RESET - 1)
+      error($sformatf("smp_ready rose on sample edge %0d after a %0d-edge core reset left the core, expected %0d",
+                      sample_edges_between(core_leave_time, ready_rise_time), length, SAMPLE_AFTER_RESET - 1));
+    if (release_edge(ar_time) != expected_first_accept())
+      error($sformatf("read held over a %0d-edge core reset taken at core edge r%0d, expected r%0d",
+                      length, release_edge(ar_time), expected_first_accept()));
+    if (response != RESP_OKAY || data[0] !== 1'b0)
+      error($sformatf("STATUS read held over a %0d-edge core reset returned 0x%08h, response %0d", length, data, response));
+  endtask
+
+  task automatic run_core_reset_pulses();
+    check_start();
+    for (int length = SHORT_FIRST; length <= SHORT_LAST; length++) begin
+      core_reset_pulse(length);
+      repeat (8) @(posedge core_clk);
+    end
+    check_done("reset_core short", $sformatf("core_rst_n low for %0d to %0d edges, ports closed from c3 until the core left, smp_ready low from edge %0d",
+               SHORT_FIRST, SHORT_LAST, core_entry_edge));
+  endtask
+
   // Each reset cuts the first packet of the pass before it, or falls in a
   // lane pass of that fragment test, and the pass after the last reset runs
   // whole. At the fourth cut pkt_ready is low and word 11 waits at the port,
@@ -1940,6 +2032,7 @@ module bdet_tb;
     realtime     write_taken;
     int          sample_leave_edges;
     run_entry_sweep();
+    run_core_reset_pulses();
 
     load_case("light");
     open_pass();
