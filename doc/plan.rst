@@ -348,9 +348,10 @@ tested before part 1 of fragment 0 is deferred. These are part 0 of fragment
 marked demodulated without a write, and the claim of part 1 of the same
 fragment carries it. The demodulator writes the deferred part 0 from the other
 half of part 1's channel, at part 1's hypothesis, and then part 1 itself.
-Fragment 0 is therefore demodulated at the best of its part 1 alone when
-o >= 240 and of both parts when o is 224 to 239, and the saved byte passes
-from part 0 to part 1 as usual. Part 0's samples lie at indices 224 and above
+Fragment 0 is therefore demodulated at the running best after its part 1.
+That best holds part 1 alone when o >= 240, and both parts when o is 224 to
+239, with fragment 1's part 0 as well when that part is tested first. The
+saved byte passes from part 0 to part 1 as usual. Part 0's samples lie at indices 224 and above
 of its slot, and the slot writer keeps them until the carrying claim has
 written that part (section 4.2).
 
