@@ -127,8 +127,9 @@ and falls on the second or third edge after it leaves reset (section 1.1), so
 it also reads 1 briefly after a core reset.
 
 CAND_STATUS of a candidate that is not active reads the fields that a
-candidate write left: fragment and packet parity 0, and the best sum and
-hypothesis of the last test until the new burst's first test.
+candidate write left: fragment and packet parity 0, and the running best's
+sum and hypothesis as they stood, until the new burst's first scored test
+resets them (specification section 3.8).
 
 3 Where requests meet
 =====================
