@@ -676,7 +676,7 @@ def case_workload():
 
 def case_late_offsets():
     rng = np.random.default_rng(17)
-    slot_times = 6
+    slot_times = 7
 
     # Offsets of 224 and above leave part 0 of fragment 0 one or two pilots.
     # Candidate 9 is the burst at the centre hypothesis with a fixed seed, and
@@ -687,7 +687,7 @@ def case_late_offsets():
             (11, 245, 14, 2), (13, 250, 8, 1), (15, 255, 12, 2), (7, 240, 14, 1)]
     entries = []
     for candidate, offset, frequency_bin, rate_bin in late:
-        entry = Entry(candidate, offset, 1, slot_times - 1, amplitude=45.0, frequency_bins=[frequency_bin],
+        entry = Entry(candidate, offset, 1, 5, amplitude=45.0, frequency_bins=[frequency_bin],
                       rate_bins=[rate_bin])
         if candidate == 7:
             entry.allowed = TABLE[:, 1] < TABLE[:, 0]
@@ -695,6 +695,16 @@ def case_late_offsets():
             entry.allowed = np.zeros(1 << 16, dtype=bool)
             entry.allowed[0xCC42] = True
         entries.append(entry)
+
+    # Candidate 19 moves from bin 12 to bin 3 for its second packet, so the
+    # first packet's best is wrong for the second. Part 1 of the second
+    # fragment 0 must restart the best, and it is the candidate's last scored
+    # test because fragment 5 hops lower and its part 0 is held. The others
+    # are planned up to slot time 5 only, since ten candidates with two
+    # claims each find no plan for slot time 6.
+    restart = Entry(19, 246, 1, slot_times - 1, amplitude=45.0, frequency_bins=[12, 3], rate_bins=[1])
+    restart.allowed = TABLE[:, 5] < TABLE[:, 4]
+    entries.append(restart)
 
     # Candidate 17 is stopped early in slot time 3, while part 1 of its
     # fragment 0, which carries the deferred part 0, is still queued.
@@ -706,7 +716,8 @@ def case_late_offsets():
     return Case("late_offsets", "Clean bursts at offsets 224 to 255, where part 0 of fragment 0 holds "
                 "one or two pilots, each at its own hypothesis, among them candidate 9 at offset 241 with "
                 "seed 0xCC42 at the centre hypothesis, candidate 7 at offset 240 with fragment 1 on "
-                "the lower channel, and candidate 17 at offset 250, stopped in its first packet.",
+                "the lower channel, candidate 19 at offset 246, whose second packet moves from bin 12 to "
+                "bin 3, and candidate 17 at offset 250, stopped in its first packet.",
                 slot_times, entries, noise=0.0, unchecked=("CLAIMS_STALE", "TESTS_DONE"), seed=8,
                 transmitted=True)
 
@@ -940,6 +951,10 @@ The model makes the following choices where the specification leaves room.
   the transmitted fragments, with the hypothesis of the model's last part in
   the header, and the best fields of its candidate are masked. make_cases.py
   prints each burst that it writes this way.
+- The second packets of ``late_offsets`` start in slot time 5 and never
+  complete. The channel plan covers slot time 6 for candidate 19 alone, so
+  some slots of that slot time collide. The collisions show in SLOTS_COLLIDED
+  but erase only fragments that are never decoded.
 """
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write(text)
