@@ -181,4 +181,11 @@ hold-1     draft    clock stage   8, 91,966 logic    0.06      0.00      0.03   
 clean-14   6285ffc  make signoff  8, 91,966 logic    0.10      0.00      -0.03      0         0        n/a         route.rst
 so-24      6285ffc  sign-off      8, 91,966 logic    0.10      0.00      -0.03      0         0        n/a         route.rst
 hold-2     b4ca8a4  clock stage   8, 91,966 logic    0.10      0.00      0.03       n/a       0        n/a         route.rst
+det-3      4806b9c  placement     8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+sram-1     2becdcd  clock stage   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+sram-2     2becdcd  clock stage   8, 91,966 logic    -0.29     -0.38     0.02       n/a       0        n/a         route.rst
+place-15   4806b9c  placement     8, 91,966 logic    -0.52     -13.7     -0.43      n/a       n/a      n/a         rtl.rst
+rtl-7      df54818  placement     8, 94,985 logic    -1.23     -130.9    -0.44      n/a       n/a      n/a         rtl.rst
+so-rtl-7   2ee5d75  function      8, 94,985 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
+so-rtl-8   798d0b7  function      8, 94,985 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

@@ -254,3 +254,56 @@ registers in the west band, where the plan puts them (in rtl-5 read_index,
 scan_entry[26] and cand_table.state[0] sat at x = 1,286, 1,028 and 1,635 um,
 in the centre column, and in rtl-4 test_claim[2] sat at 2,010 um); and the
 claim queue's clock gate on cand_command like the decoder's.
+
+7 The mended RTL: rtl-7, place-15, so-rtl-7 and so-rtl-8
+========================================================
+
+The RTL of commits 132d08d to ad52777 and bd2b1e6 to 6d7d504 mends six
+defects of the frozen RTL (specification section 14). Run rtl-7 is ``make
+place check-floorplan early`` at df54818 with NUM_CORES 4, in an empty build
+folder. Probe place-15 read clean-15's placement of the RTL before the mends
+with the same report script (flow/report_place.tcl), so that the two compare.
+
+==================================  =====================  =====================
+Figure                              rtl-7 (df54818)        place-15 (4806b9c)
+==================================  =====================  =====================
+logic cells (size check)            94,985                 91,966
+utilization at the start            53.18% (limit 54%)     n/a
+region density after repair         0.537 / 0.494 / 0.541  n/a
+setup at placement, no repair       -1.234 ns              -0.517 ns
+endpoints under 0, worst pair       65 (u_demod to         1 (u_lane_array)
+                                    u_demod)
+hold at placement, no repair        -0.439 ns              -0.430 ns
+floorplan rules, early sign-off     PASS, PASS             n/a
+==================================  =====================  =====================
+
+The worst path of rtl-7 runs from u_demod.scan_cand[1] through the compare
+that detects a change of the decoder's busy candidate, the restart of the
+scan, and a tree of buffers into all 64 u_demod.scan_one_hot flops (9.10 ns
+against 7.86 ns). The next unit pairs are u_lane_array to itself (-0.975
+ns), u_lane_array to u_cand_table (-0.857 ns), u_slot_writer (-0.700 ns),
+u_demod to u_claim_queue (-0.687 ns), u_cand_table (-0.658 ns) and
+u_axi_regs to u_claim_queue (-0.539 ns). These figures come before any
+repair, at placement estimates. The flow's tree and global-route repairs were
+not run on rtl-7.
+
+so-rtl-7 ran ``signoff run signoff/bdet.toml --only
+lock,design,size,bench,coverage,mutants -j 6`` at 2ee5d75, and so-rtl-8 the
+same at 798d0b7, whose only change is a longer late_offsets case with a
+candidate whose second packet lies four bins from its first:
+
+=========  =======  ===================================================================
+Run        Commit   Result
+=========  =======  ===================================================================
+so-rtl-7   2ee5d75  all six PASS; bench 17 of 17 (the runs took 52 s), 98.69% of lines,
+                    97.91% of branches, 26 of 30 mutants over all modules (one proved
+                    equivalent) and 19 of 20 in control logic; size 94,985 logic cells
+so-rtl-8   798d0b7  all six PASS; bench 17 of 17 (49 s), coverage as so-rtl-7, 27 of 30
+                    mutants over all modules and 19 of 20 in control logic
+=========  =======  ===================================================================
+
+Survivor 26 of so-rtl-7 held the combiner's running best through part 1 of
+a packet whose earlier tests were held; the longer case catches it through
+CAND_STATUS. The survivors 6, 14, 30 and 112 are those of the earlier draws
+(the testbench notes, section 5). Sign-off notes that the bench's runs now
+take over 40 s, which slows its gate-level simulation and mutants.
