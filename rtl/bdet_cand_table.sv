@@ -347,7 +347,27 @@ module bdet_cand_table
     end
   end
 
-  assign pending_cleared = pending & ~(MATCHES'(1) << index_node[1]);
+  // Clearing the lowest pending bit keeps every bit with a pending bit below
+  // it, and the push is the last when at most one bit is pending. Both come
+  // from the bits directly, so that neither waits for the index tree.
+  logic [MATCHES-1:0] below [0:6];
+  logic               more_node [1:2*MATCHES-1];
+
+  assign below[0] = {pending[MATCHES-2:0], 1'b0};
+
+  for (genvar k = 0; k < 6; k++) begin : g_below
+    assign below[k+1] = below[k] | (below[k] << (1 << k));
+  end
+
+  for (genvar i = 1; i < 2 * MATCHES; i++) begin : g_more
+    if (i < MATCHES) begin : g_inner
+      assign more_node[i] = more_node[2*i] | more_node[2*i + 1] | (found_node[2*i] & found_node[2*i + 1]);
+    end else begin : g_leaf
+      assign more_node[i] = 1'b0;
+    end
+  end
+
+  assign pending_cleared = pending & below[6];
 
   // ==========================================================================
   // Pushes
@@ -398,7 +418,7 @@ module bdet_cand_table
         pending      <= pending_cleared;
         select_valid <= 1'b1;
         select_index <= index_node[1];
-        select_last  <= pending_cleared == '0;
+        select_last  <= ~more_node[1];
       end
 
       // push register
