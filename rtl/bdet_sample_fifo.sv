@@ -123,12 +123,14 @@ module bdet_sample_fifo (
   // Read side
   // ==========================================================================
 
-  logic [4:0] read_bin;
-  logic [4:0] read_bin_next;
-  logic [4:0] read_gray_next;
-  logic [4:0] write_gray_synced;
-  logic [4:0] write_gray_seen;
-  logic       read_en;
+  logic [4:0]       read_bin;
+  logic [4:0]       read_bin_next;
+  logic [4:0]       read_gray_next;
+  logic [4:0]       write_gray_synced;
+  logic [4:0]       write_gray_seen;
+  logic             read_en;
+  logic [DEPTH-1:0] read_select;
+  logic [20:0]      read_word;
 
   bdet_sync #(.WIDTH(5)) u_write_pointer_sync (
     .clk   (core_clk),
@@ -141,7 +143,7 @@ module bdet_sample_fifo (
   // the synchronizer can pass a mixed code before write_in_reset rises. The
   // third stage holds that code back until the flush masks it.
   assign rd_valid       = ~write_in_reset & (read_gray != write_gray_seen);
-  assign rd_data        = storage[read_bin[3:0]];
+  assign rd_data        = read_word;
   assign read_en        = rd_valid & rd_ready;
   assign read_bin_next  = read_bin + {4'd0, read_en};
   assign read_gray_next = read_bin_next ^ (read_bin_next >> 1);
@@ -162,9 +164,31 @@ module bdet_sample_fifo (
     end
   end
 
+  // The word is selected by a one-hot copy of read_bin[3:0], which keeps the
+  // binary pointer's decode and fan-out off the path into the slot writer.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_select <= DEPTH'(1);
+    end else if (write_in_reset) begin
+      read_select <= DEPTH'(1);
+    end else if (read_en) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      read_word = read_word | (read_select[e] ? storage[e] : 21'd0);
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  a_read_select : assert property (@(posedge core_clk) disable iff (!core_rst_n) read_select == DEPTH'(1) << read_bin[3:0])
+    else $error("sample FIFO: one-hot read select differs from read_bin");
 
   a_offer_held : assert property (@(posedge core_clk) disable iff (!core_rst_n)
                                   !$past(rd_valid & ~rd_ready) || !rd_valid || rd_data == $past(rd_data))
