@@ -65,9 +65,10 @@ module bdet_slot_writer (
   // queue, so WAIT_HALF looks at it from its second cycle on. A half turns
   // busy only through a close of the writer's own, so a one-cycle-old flag
   // never opens a busy half.
-  logic other_half_busy;
-  logic half_checked;
-  logic slot_error;
+  logic       other_half_busy;
+  logic [4:0] other_half;
+  logic       half_checked;
+  logic       slot_error;
 
   // ==========================================================================
   // Events
@@ -142,14 +143,19 @@ module bdet_slot_writer (
   // ==========================================================================
 
   // other_half_busy is read only in the cycle after a WAIT_HALF cycle, so it
-  // loads only in WAIT_HALF.
+  // loads only in WAIT_HALF. The half to wait for is registered in DECIDE, so
+  // that the wide fan-out of sample_chan and slot_half stays off this select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      other_half      <= '0;
       other_half_busy <= 1'b1;
       half_checked    <= 1'b0;
     end else begin
+      if (decide_go) begin
+        other_half <= {sample_chan, ~chan_half[sample_chan]};
+      end
       if (state == WAIT_HALF) begin
-        other_half_busy <= half_busy[{sample_chan, ~slot_half}];
+        other_half_busy <= half_busy[other_half];
       end
       half_checked <= state == WAIT_HALF;
     end
@@ -337,6 +343,9 @@ module bdet_slot_writer (
 
   a_open_in_time : assert property (@(posedge clk) disable iff (!rst_n) (chan_open & ~chan_in_time) == 16'd0)
     else $error("slot writer: a slot is open outside the current slot time");
+
+  a_other_half : assert property (@(posedge clk) disable iff (!rst_n) state != WAIT_HALF || other_half == {sample_chan, ~slot_half})
+    else $error("slot writer: registered other half differs from the slot under work");
 
   a_write_open : assert property (@(posedge clk) disable iff (!rst_n) state != WRITE || chan_open[sample_chan])
     else $error("slot writer: write into a closed slot");
