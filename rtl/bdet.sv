@@ -131,6 +131,8 @@ module bdet
   // AXI commands and status
   logic        cmd_toggle;
   logic [4:0]  cmd_index;
+  logic [31:0] cmd_select;
+  logic [4:0]  cmd_queue_index;
   logic        cmd_enable;
   logic [15:0] cmd_seed;
   logic [7:0]  cmd_offset;
@@ -313,6 +315,7 @@ module bdet
     .test_en          (test_en),
     .cmd_toggle       (cmd_toggle),
     .cmd_index        (cmd_index),
+    .cmd_select       (cmd_select),
     .cmd_enable       (cmd_enable),
     .cmd_seed         (cmd_seed),
     .cmd_offset       (cmd_offset),
@@ -358,7 +361,7 @@ module bdet
     .half_busy        (half_busy),
     .carry_busy       (carry_busy),
     .cand_write       (cand_write),
-    .cand_write_index (cand_write_index),
+    .cand_write_index (cmd_queue_index),
     .test_valid       (test_valid),
     .test_index       (test_index),
     .test_claim       (test_claim),
@@ -556,6 +559,8 @@ module bdet
     .margin             (margin),
     .cmd_toggle         (cmd_toggle),
     .cmd_index          (cmd_index),
+    .cmd_select         (cmd_select),
+    .cmd_queue_index    (cmd_queue_index),
     .cmd_enable         (cmd_enable),
     .cmd_seed           (cmd_seed),
     .cmd_offset         (cmd_offset),

@@ -36,6 +36,8 @@ module bdet_axi_regs (
   output logic [15:0] margin,
   output logic        cmd_toggle,
   output logic [4:0]  cmd_index,
+  output logic [31:0] cmd_select,
+  output logic [4:0]  cmd_queue_index,
   output logic        cmd_enable,
   output logic [15:0] cmd_seed,
   output logic [7:0]  cmd_offset,
@@ -241,6 +243,7 @@ module bdet_axi_regs (
       cmd_freq   <= '0;
       cmd_rate   <= '0;
       cmd_index  <= '0;
+      cmd_select <= 32'd1;
       cmd_enable <= 1'b0;
     end else if (write_commit) begin
       case (write_address)
@@ -258,7 +261,8 @@ module bdet_axi_regs (
         end
         ADDR_CAND_COMMAND: begin
           if (s_axi_wstrb[0]) begin
-            cmd_index <= s_axi_wdata[4:0];
+            cmd_index  <= s_axi_wdata[4:0];
+            cmd_select <= 32'd1 << s_axi_wdata[4:0];
           end
           if (s_axi_wstrb[1]) begin
             cmd_enable <= s_axi_wdata[8];
@@ -267,6 +271,17 @@ module bdet_axi_regs (
         default: begin
         end
       endcase
+    end
+  end
+
+  // The claim queue compares the index with all of its entries, so it takes
+  // a copy of its own. The copy runs on the free clock to keep synthesis from
+  // merging it with cmd_index.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      cmd_queue_index <= '0;
+    end else if (write_commit && write_address == ADDR_CAND_COMMAND && s_axi_wstrb[0]) begin
+      cmd_queue_index <= s_axi_wdata[4:0];
     end
   end
 
@@ -431,5 +446,9 @@ module bdet_axi_regs (
   a_no_core_read_in_core_reset : assert property (@(posedge axi_clk) disable iff (!axi_rst_n || test_en)
                                                   !core_in_reset || !read_core)
     else $error("AXI slave: core register read while the core is in reset");
+
+  a_command_copies : assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+                                      cmd_select == 32'd1 << cmd_index && cmd_queue_index == cmd_index)
+    else $error("AXI slave: command index copies differ");
 
 endmodule

@@ -13,6 +13,7 @@ module bdet_cand_table
   // candidate commands, axi_clk registers
   input  logic        cmd_toggle,
   input  logic [4:0]  cmd_index,
+  input  logic [31:0] cmd_select,
   input  logic        cmd_enable,
   input  logic [15:0] cmd_seed,
   input  logic [7:0]  cmd_offset,
@@ -233,7 +234,7 @@ module bdet_cand_table
     logic        prev_part;
     logic        commit_here;
 
-    assign commit_here = commit_go & (cmd_index == c);
+    assign commit_here = commit_go & cmd_select[c];
 
     // The seed is loaded into hop_state on the command, because an armed
     // candidate makes no claims before it becomes active.
