@@ -59,7 +59,8 @@ module bdet_slot_writer (
   logic [15:0]      chan_in_time;
 
   // end of the slot time
-  logic sweep_then_open;
+  logic       sweep_then_open;
+  logic [3:0] closing_chan;
 
   // The other half's busy flag is registered on its way out of the claim
   // queue, so WAIT_HALF looks at it from its second cycle on. A half turns
@@ -102,9 +103,9 @@ module bdet_slot_writer (
   assign open_go     = (state == WAIT_HALF) & half_checked & ~other_half_busy;
   assign write_go    = (state == WRITE) & wr_ack;
   assign last_write  = write_go & (slot_index == 8'd255);
-  assign sweep_close = (state == SWEEP) & (chan_open[close_chan] | (close_chan == 4'd15));
+  assign sweep_close = (state == SWEEP) & (chan_open[closing_chan] | (closing_chan == 4'd15));
   assign sweep_skip  = (state == SWEEP) & ~sweep_close;
-  assign sweep_done  = sweep_close & close_done & (close_chan == 4'd15);
+  assign sweep_done  = sweep_close & close_done & (closing_chan == 4'd15);
   assign close_go    = ((state == CLOSE) | sweep_close) & close_done;
 
   // ==========================================================================
@@ -271,6 +272,21 @@ module bdet_slot_writer (
     end
   end
 
+  // The writer's own logic reads a copy of close_chan, which leaves the
+  // original to the claim match. The copy runs on the free clock to keep
+  // synthesis from merging the two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing_chan <= '0;
+    end else if (time_end_go) begin
+      closing_chan <= '0;
+    end else if (last_write) begin
+      closing_chan <= (sample_chan == 4'd15) ? 4'd0 : sample_chan;
+    end else if (sweep_skip || (sweep_close && close_done)) begin
+      closing_chan <= closing_chan + 4'd1;
+    end
+  end
+
   // ==========================================================================
   // Channel slot state
   // ==========================================================================
@@ -285,7 +301,7 @@ module bdet_slot_writer (
       chan_used    <= '0;
       chan_in_time <= '0;
     end else if (close_go) begin
-      chan_open[close_chan] <= 1'b0;
+      chan_open[closing_chan] <= 1'b0;
       if (sweep_done) begin
         chan_in_time <= '0;
       end
@@ -334,8 +350,8 @@ module bdet_slot_writer (
   assign wr_sample = sample_iq;
 
   assign close_req   = (state == CLOSE) || sweep_close;
-  assign close_half  = chan_half[close_chan];
-  assign close_empty = ~chan_open[close_chan];
+  assign close_half  = chan_half[closing_chan];
+  assign close_empty = ~chan_open[closing_chan];
 
   // ==========================================================================
   // Checks
@@ -346,6 +362,9 @@ module bdet_slot_writer (
 
   a_other_half : assert property (@(posedge clk) disable iff (!rst_n) state != WAIT_HALF || other_half == {sample_chan, ~slot_half})
     else $error("slot writer: registered other half differs from the slot under work");
+
+  a_closing_chan : assert property (@(posedge clk) disable iff (!rst_n) closing_chan == close_chan)
+    else $error("slot writer: copy of the channel to close differs");
 
   a_write_open : assert property (@(posedge clk) disable iff (!rst_n) state != WRITE || chan_open[sample_chan])
     else $error("slot writer: write into a closed slot");
