@@ -351,12 +351,14 @@ module bdet_cand_table
   // Clearing the lowest pending bit keeps every bit with a pending bit below
   // it, and the push is the last when at most one bit is pending. Both come
   // from the bits directly, so that neither waits for the index tree.
-  logic [MATCHES-1:0] below [0:6];
+  localparam int BELOW_STEPS = $clog2(MATCHES);
+
+  logic [MATCHES-1:0] below [0:BELOW_STEPS];
   logic               more_node [1:2*MATCHES-1];
 
   assign below[0] = {pending[MATCHES-2:0], 1'b0};
 
-  for (genvar k = 0; k < 6; k++) begin : g_below
+  for (genvar k = 0; k < BELOW_STEPS; k++) begin : g_below
     assign below[k+1] = below[k] | (below[k] << (1 << k));
   end
 
@@ -368,7 +370,7 @@ module bdet_cand_table
     end
   end
 
-  assign pending_cleared = pending & below[6];
+  assign pending_cleared = pending & below[BELOW_STEPS];
 
   // ==========================================================================
   // Pushes
