@@ -164,6 +164,7 @@ module bdet_demod
   logic                  scan_done;
   logic                  scan_stale;
   logic                  eligible;
+  logic                  entry_eligible;
   logic                  take;
   logic [5:0]            next_pointer;
   logic                  rescan;
@@ -180,10 +181,12 @@ module bdet_demod
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanned         <= '0;
+      eligible        <= 1'b0;
       fetch_pointer   <= '0;
       scanned_pointer <= '0;
     end else begin
       scanned         <= scan_entry;
+      eligible        <= entry_eligible;
       fetch_pointer   <= scan_pointer;
       scanned_pointer <= fetch_pointer;
     end
@@ -193,41 +196,47 @@ module bdet_demod
   assign scan_ready   = scanned.valid & scanned.tested;
   assign scan_done    = scan_ready & scanned.done;
   assign scan_stale   = scan_ready & ~scanned.done & scanned.stale;
-  assign eligible     = (scanned.claim.parity == owner_parity[scan_cand]) &
-                        ~(dec_busy & (dec_cand == scan_cand)) & ~handed_over[scan_cand];
   assign take         = scanning & scan_decide & scan_ready & ~scanned.done & ~scanned.stale & eligible & ~rescan;
   assign next_pointer = scanned_pointer + 6'd1;
 
   // --------------------------------------------------------------------------
-  // Rescan from the head
+  // Eligibility and rescan from the head
   // --------------------------------------------------------------------------
+
+  // Eligibility is looked up from the queue register and registered beside
+  // scanned, so the take and the pointer select start at flops. The busy
+  // candidate is read from its copy here, one cycle late. That is safe
+  // because the decoder only starts a candidate that is handed over, or one
+  // whose candidate write in the cycle before has raised rescan.
+  logic       busy_seen;
+  logic [4:0] busy_cand_seen;
+  logic [4:0] entry_cand;
+  logic       decoder_moved;
+
+  assign entry_cand     = scan_entry.claim.cand;
+  assign entry_eligible = (scan_entry.claim.parity == owner_parity[entry_cand]) &
+                          ~(busy_seen & (busy_cand_seen == entry_cand)) & ~handed_over[entry_cand];
 
   // Every event that can make a candidate's entries eligible restarts the
   // scan at the head, so the oldest eligible entry is always taken first
-  // and no part of a packet is written ahead of an older one. A release or
-  // a candidate write changes owner_parity and handed_over at the next
-  // edge and is acted on then. A change of the decoder's busy term shows in
-  // eligible at once, so it is compared against its copy of the last cycle
-  // and blocks the take in the same cycle.
-  logic       release_seen;
-  logic       busy_seen;
-  logic [4:0] busy_cand_seen;
-  logic       decoder_moved;
+  // and no part of a packet is written ahead of an older one. A release, a
+  // candidate write or a move of the decoder changes owner_parity,
+  // handed_over or the busy copy at the next edge, where eligible still
+  // holds the old view. rescan is registered with that change and blocks
+  // the take in its cycle.
+  assign decoder_moved = (dec_busy != busy_seen) | (dec_busy & (dec_cand != busy_cand_seen));
 
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_seen   <= 1'b0;
+      rescan         <= 1'b0;
       busy_seen      <= 1'b0;
       busy_cand_seen <= '0;
     end else begin
-      release_seen   <= dec_release | cand_write;
+      rescan         <= dec_release | cand_write | decoder_moved;
       busy_seen      <= dec_busy;
       busy_cand_seen <= dec_cand;
     end
   end
-
-  assign decoder_moved = (dec_busy != busy_seen) | (dec_busy & (dec_cand != busy_cand_seen));
-  assign rescan        = release_seen | decoder_moved;
 
   // ==========================================================================
   // Claim under work
@@ -281,10 +290,12 @@ module bdet_demod
 
   // The scan pointer rests on the claim under work, so scan_index comes
   // straight from a flop. The queue gets copies of scan_pointer of its own,
-  // the binary scan_index and the one-hot scan_one_hot, marked keep so that
-  // synthesis does not merge them, and its selection needs no decode. The
-  // decode behind the demodulator's own flop missed on the clock tree
-  // database in runs clean-2 (-0.109 ns) and rtl-3 (-0.727 ns).
+  // the binary scan_index and the one-hot scan_one_hot, and its selection
+  // needs no decode. The decode behind the demodulator's own flop missed on
+  // the clock tree database in runs clean-2 (-0.109 ns) and rtl-3
+  // (-0.727 ns). The pointer's block is marked keep as well as the copies',
+  // because synthesis otherwise folds the pointer into scan_index and the
+  // queue's compares share its fanout with the demodulator (run rtl-7).
   logic [5:0] scan_pointer_next;
 
   always_comb begin
@@ -313,6 +324,7 @@ module bdet_demod
     endcase
   end
 
+  (* keep *)
   always_ff @(posedge demod_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_pointer <= '0;
@@ -1015,6 +1027,12 @@ module bdet_demod
       end
     end
   end
+
+  // eligibility one cycle old against the present view
+  a_take_writable : assert property (@(posedge clk) disable iff (!rst_n)
+                                     !take || ((scanned.claim.parity == owner_parity[scan_cand]) & ~handed_over[scan_cand] &
+                                               ~(dec_busy & (dec_cand == scan_cand))))
+    else $error("demodulator: claim taken that its candidate's owner or the decoder forbids");
 
   a_packet_whole : assert property (@(posedge clk) disable iff (!rst_n)
                                     !request_go || (parts_written[cand] | part_bit) == parts_needed)
