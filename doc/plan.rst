@@ -900,11 +900,27 @@ f93ac3f  The slot writer ends each slot time itself, opens a  Failing test: the 
 6e97e72  The sample FIFO's read side is flushed on a          Reading of the sample reset's paths into
          core_clk edge and STATUS[1] is synchronized          core_clk logic that it does not reset
          (section 4.1)
+bae693c  The table's lowest-pending clear and last select     Timing report, run rtl-7's placement:
+126edd8  use OR trees instead of the index decode             -0.658 ns from u_cand_table.pending[11]
+                                                              to select_last
+8cb7c91  The FIFO's read word is selected by a one-hot ring   -0.373 ns from read_bin[2] to
+                                                              u_slot_writer.wr_chan[2]
+058d8f3  The slot writer registers the half it waits for,     -0.700 ns from wr_half to
+8e8d63f  and its own logic reads a copy of close_chan         other_half_busy
+e3bc1b4  CAND_COMMAND loads a one-hot select and a copy of    -0.539 and -0.425 ns from
+         the index for the claim queue                        u_axi_regs.cmd_index[3] into the claim
+                                                              queue and the table
+90d8e4e  The demodulator looks up whether the scanned entry   -1.234 ns from u_demod.scan_cand[1] to
+         is writable a cycle ahead, and its restart is a      the 64 scan_one_hot flops, -0.687 ns
+         register, so a restart after the decoder moves       from scan_index[0] into the claim queue
+         comes one cycle later (sections 4.4, 4.7)
 =======  ===================================================  ==========================================
 
-The changes from 132d08d on mend defects of the frozen RTL. They add about
-350 flops and change the resets' edges, so no layout figure in the run
-records comes from them until the next full build.
+The changes from 132d08d to 6d7d504 mend defects of the frozen RTL, and
+those from bae693c on shorten the paths that the mends lengthened, with no
+cycle moved but the demodulator's restart. Together they add about 420 flops
+and change the resets' edges, so no layout figure in the run records comes
+from them until the next full build.
 
 The first change (e1f3c7c) adds one register and an AND term on the
 release and the flag clear. Every layout figure up to run eco-16, place-9
