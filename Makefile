@@ -69,18 +69,17 @@ $(BUILD)/1_synth.odb: $(STAMPS)/1_synth.hash
 # OpenROAD stages
 # ============================================================================
 
-# A stage given a thread count runs its whole session on that many threads.
+# OpenROAD with its whole session on a given number of threads
 OPENROAD_THREADS = env NUM_CORES=$(1) $(NO_ASLR) openroad -no_init -exit -threads $(1)
 
-# stage name, script, input database, threads (default NUM_CORES)
+# stage name, script, input database
 define stage
 $(STAMPS)/$(1).hash: flow/$(2).tcl $(FLOW_COMMON) $(BUILD)/$(3)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "$(1) %e s" -a -o $(REPORTS)/runtimes.txt \
-	  $(if $(4),$(call OPENROAD_THREADS,$(4)),$(OPENROAD)) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
-	  || (tail -30 $(LOGS)/$(1).log; exit 1)
+	  $(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,1_synth.odb))
@@ -88,11 +87,24 @@ $(eval $(call stage,2_2_macros,macro_place,2_1_floorplan.odb))
 $(eval $(call stage,2_3_pins,pin_place,2_2_macros.odb))
 $(eval $(call stage,2_4_scan_swap,scan_swap,2_3_pins.odb))
 $(eval $(call stage,2_5_pdn,pdn,2_4_scan_swap.odb))
+
 # The global placer's result depends on where its data lie in memory. With
 # address-space randomisation off, two sessions at one thread gave the same
 # database, and two with the placer alone on one thread and the session on 8
-# gave two placements (probe det-3, runs/route.rst section 54).
-$(eval $(call stage,3_1_global_place,global_place,2_5_pdn.odb,1))
+# gave two placements (probe det-3, runs/route.rst section 54). A divergence
+# (GPL-0307) gets a second session with a smaller phi coefficient
+# (flow/global_place.tcl).
+$(STAMPS)/3_1_global_place.hash: flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/2_5_pdn.odb
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -f "3_1_global_place %e s" -a -o $(REPORTS)/runtimes.txt sh -c '\
+	  $(call OPENROAD_THREADS,1) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 \
+	  || { grep -q GPL-0307 $(LOGS)/3_1_global_place.log \
+	       && GPL_MAX_PHI_COEF=1.03 $(call OPENROAD_THREADS,1) flow/global_place.tcl \
+	          > $(LOGS)/3_1_global_place_retry.log 2>&1; }' \
+	  || (tail -30 $(LOGS)/3_1_global_place*.log; exit 1)
+
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_global_place.odb))
 $(eval $(call stage,3_place,detail_place,3_2_scan_stitch.odb))
 

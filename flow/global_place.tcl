@@ -330,7 +330,16 @@ foreach band {west_band east_band} {
     [expr {$band_holders * [um $holder_width] * [um [$holder_master getHeight]]}]]
 }
 
-global_placement -density 0.42 -routability_driven
+# The placer can stop with GPL-0307 (divergence) on one netlist and not on
+# the next. The Makefile then runs this stage again in a new session with a
+# smaller phi coefficient: the RTL of 73eb815 diverged at iteration 370 with
+# the default and converged with 1.03 (probe gp-9). A second attempt in the
+# same session diverged again.
+set placer_options {-density 0.42 -routability_driven}
+if {[info exists ::env(GPL_MAX_PHI_COEF)]} {
+  lappend placer_options -max_phi_coef $::env(GPL_MAX_PHI_COEF)
+}
+global_placement {*}$placer_options
 
 foreach holder $holders {
   odb::dbInst_destroy $holder
