@@ -188,4 +188,7 @@ place-15   4806b9c  placement     8, 91,966 logic    -0.52     -13.7     -0.43  
 rtl-7      df54818  placement     8, 94,985 logic    -1.23     -130.9    -0.44      n/a       n/a      n/a         rtl.rst
 so-rtl-7   2ee5d75  function      8, 94,985 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
 so-rtl-8   798d0b7  function      8, 94,985 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
+gp-9       draft    placement     8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
+rtl-8      73eb815  placement     8, 94,572 logic    -0.31     -5.1      -0.39      n/a       n/a      n/a         rtl.rst
+so-rtl-9   73eb815  function      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

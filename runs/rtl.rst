@@ -307,3 +307,42 @@ a packet whose earlier tests were held; the longer case catches it through
 CAND_STATUS. The survivors 6, 14, 30 and 112 are those of the earlier draws
 (the testbench notes, section 5). Sign-off notes that the bench's runs now
 take over 40 s, which slows its gate-level simulation and mutants.
+
+8 Timing of the mended RTL: rtl-8, gp-9 and so-rtl-9
+====================================================
+
+The paths of rtl-7 that the mends had lengthened were shortened without
+moving a cycle, except the demodulator's restart after a decoder move
+(specification section 14, bae693c to 90d8e4e). Run rtl-8 is ``make place
+check-floorplan early`` at 73eb815 with NUM_CORES 4.
+
+The global placer stopped on this netlist with GPL-0307 (divergence) at
+iteration 370, and did so again when run a second time in the same session
+after its start state was restored. Probe gp-9 ran the stage in a new
+session with ``-max_phi_coef 1.03``, which converged at iteration 938. The
+Makefile now runs the stage again in a new session with that setting when
+the first session ends on GPL-0307 (2a8219f); in rtl-8 the retry converged
+at iteration 942. The two retries differ only in the build folder's path, so
+the placement also depends on the environment that the session starts in.
+
+=================================  =====================  =====================  =====================
+Figure                             rtl-8 (73eb815)        rtl-7 (df54818)        place-15 (4806b9c)
+=================================  =====================  =====================  =====================
+logic cells (size check)           94,572                 94,985                 91,966
+utilization at the start           53.28% (limit 54%)     53.18%                 n/a
+region density after repair        0.537 / 0.495 / 0.541  0.537 / 0.494 / 0.541  n/a
+setup at placement, no repair      -0.306 ns              -1.234 ns              -0.517 ns
+setup TNS at placement             -5.1 ns                -130.9 ns              -13.7 ns
+hold at placement, no repair       -0.389 ns              -0.439 ns              -0.430 ns
+global placement                   retry, 942 iterations  first session          first session
+=================================  =====================  =====================  =====================
+
+so-rtl-9 ran the function checks at 73eb815 (``--only
+lock,design,size,bench,coverage,mutants -j 6``): all six PASS, bench 17 of
+17 (the runs took 58 s), 98.71% of lines and 98.05% of branches, 26 of 30
+mutants over all modules and 19 of 20 in control logic. The draw moved with
+the RTL. Survivors 6, 14 and 111 (112 before) are those of the testbench
+notes, section 5. Survivor 19 (the combiner's end_parity without reset) was
+proved equivalent in so-rtl-6 to so-rtl-8 and was not here. Survivor 9 is
+new: the slot writer's flag that channel 2 has had a slot since the core
+reset, inverted.
