@@ -2006,8 +2006,58 @@ module bdet_tb;
       core_reset_pulse(length);
       repeat (8) @(posedge core_clk);
     end
-    check_done("reset_core short", $sformatf("core_rst_n low for %0d to %0d edges, ports closed from c3 until the core left, smp_ready low from edge %0d",
+    expect_register(REG_SLOT_ERRORS, 32'h0, "SLOT_ERRORS after the short resets");
+    check_done("reset_core short", $sformatf("core_rst_n low for %0d to %0d edges, ports closed from c3 until the core left, smp_ready low from edge %0d, SLOT_ERRORS 0",
                SHORT_FIRST, SHORT_LAST, core_entry_edge));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stream resumed inside a slot time
+  // --------------------------------------------------------------------------
+
+  // The stream resumes in round 0 of slot time 1 at channel 5, so channels 0
+  // to 4 have no slot start before slot time 2 and channels 5 to 15 do.
+  localparam int RESUME_SAMPLE = SLOT_TIME_SAMPLES + 5;
+  localparam int RESUME_LAST   = 2 * SLOT_TIME_SAMPLES + 32;
+
+  task automatic run_resume_mid_slot();
+    logic [31:0] errors;
+    logic [31:0] slot_now;
+    logic [20:0] word;
+    bit          opened [16];
+    int          dropped;
+    check_start();
+    for (int c = 0; c < 16; c++)
+      opened[c] = 1'b0;
+    dropped = 0;
+
+    // A sample without the start flag is dropped and counted until its
+    // channel has opened a slot.
+    for (int n = RESUME_SAMPLE; n < RESUME_LAST; n++) begin
+      word = sample_mem[1 + n][20:0];
+      if (word[20])
+        opened[word[19:16]] = 1'b1;
+      else if (!opened[word[19:16]])
+        dropped++;
+      offer_word(word);
+      if (n == 2 * SLOT_TIME_SAMPLES - 1) begin
+        repeat (256) @(posedge core_clk);
+        reg_read(REG_SLOT_ERRORS, errors);
+        if (errors != dropped)
+          error($sformatf("SLOT_ERRORS is %0d at the end of the resumed slot time, expected %0d", errors, dropped));
+      end
+    end
+
+    // no drop once every channel has a slot
+    repeat (256) @(posedge core_clk);
+    reg_read(REG_SLOT_ERRORS, errors);
+    if (errors != dropped)
+      error($sformatf("SLOT_ERRORS is %0d after the slot starts of the next slot time, expected %0d", errors, dropped));
+    reg_read(REG_SLOT_TIME, slot_now);
+    if (slot_now != 1)
+      error($sformatf("SLOT_TIME is %0d after the resumed slot time, expected 1", slot_now));
+    check_done("reset_core resume", $sformatf("samples %0d to %0d after a core reset, SLOT_ERRORS %0d, SLOT_TIME %0d",
+               RESUME_SAMPLE, RESUME_LAST - 1, errors, slot_now));
   endtask
 
   // Each reset cuts the first packet of the pass before it, or falls in a
@@ -2032,9 +2082,10 @@ module bdet_tb;
     realtime     write_taken;
     int          sample_leave_edges;
     run_entry_sweep();
+    load_case("light");
+    run_resume_mid_slot();
     run_core_reset_pulses();
 
-    load_case("light");
     open_pass();
     first_sample  = 0;
     release_cycle = 0;
@@ -2522,7 +2573,13 @@ module bdet_tb;
     if (longint'(status) - slot_time_base != sample_count / SLOT_TIME_SAMPLES)
       error($sformatf("SLOT_TIME advanced by %0d, expected %0d", longint'(status) - slot_time_base,
                       sample_count / SLOT_TIME_SAMPLES));
-    check_done({name, " status"}, "STATUS back to 0, one slot time ended for every 4,096 samples");
+
+    // Every channel has opened a slot before any reset, so a lost slot start
+    // opens the next slot at index 1 and drops nothing.
+    reg_read(REG_SLOT_ERRORS, status);
+    if (status != 0)
+      error($sformatf("SLOT_ERRORS is %0d after resets on channels that had opened slots", status));
+    check_done({name, " status"}, "STATUS back to 0, one slot time ended for every 4,096 samples, SLOT_ERRORS 0");
     close_pass(name);
     check_status(name, -1);
     $display("NOTE    %0d of %0d packets have no part in a damaged slot and must be exact", undisturbed_packets(), packet_count);
