@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-24.
+``signoff run signoff/bdet.toml --record``, here from run so-25.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -191,4 +191,7 @@ so-rtl-8   798d0b7  function      8, 94,985 logic    n/a       n/a       n/a    
 gp-9       draft    placement     8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
 rtl-8      73eb815  placement     8, 94,572 logic    -0.31     -5.1      -0.39      n/a       n/a      n/a         rtl.rst
 so-rtl-9   73eb815  function      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
+so-rtl-10  6645212  function      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
+clean-15   4806b9c  make signoff  8, 91,966 logic    0.06      0.00      0.03       0         0        n/a         route.rst
+so-25      4806b9c  sign-off      8, 91,966 logic    0.06      0.00      0.03       0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============

@@ -346,3 +346,9 @@ notes, section 5. Survivor 19 (the combiner's end_parity without reset) was
 proved equivalent in so-rtl-6 to so-rtl-8 and was not here. Survivor 9 is
 new: the slot writer's flag that channel 2 has had a slot since the core
 reset, inverted.
+
+so-rtl-10 ran the same checks at 6645212, after a test for survivor 9
+(SLOT_ERRORS checks in reset_core and reset_sample): all six PASS, 98.98%
+of lines and 98.36% of branches, 27 of 30 mutants over all modules and 19
+of 20 in control logic. Survivors 6, 14, 19 and 111 are those of the
+testbench notes, section 5.
