@@ -78,7 +78,7 @@ reason = "a FIFO word is written before the write pointer that shows it passes t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_fifo.u_write_reset.later_stages[0]"]
+from   = ["u_sample_fifo.u_write_reset.later_stages"]
 reason = "the write side's reset, asserted without a sample_clk edge and released on one, reaches the read side only through a two-stage synchronizer, which flushes it on a core_clk edge in both directions"
 
 [[crossing]]
