@@ -433,9 +433,13 @@ proc eco_size_idle_leaves {limits slow_sinks} {
 # it to +0.131 ns on placement estimates, with 7.05 ns of setup left (probe
 # hold-1, runs/route.rst section 53). Each endpoint under the margin with over
 # min_setup ns of setup slack at the slow corner gets that delay cell
-# beside it; any other, and any SRAM pin (whose input slew limit a delay
-# cell could break), is reported and left. Returns the cells added.
-proc eco_hold_delay_cells {margin min_setup cell} {
+# beside it, and any other is reported and left. An SRAM input gets the
+# delay cell behind a buffer at the pin, since the delay cell's own output
+# slew would break the SRAM's input slew limit. In clean-16's clock stage,
+# SLOT2 A_DIN[12] read -0.021 ns at the fast corner on the extraction, and
+# repair_timing's fix on estimates came back from the route at -0.030 ns.
+# Returns the endpoints mended.
+proc eco_hold_delay_cells {margin min_setup cell sram_buffer} {
   set block [ord::get_db_block]
   # The paths are read before any edit, since an edit leaves the timer's
   # path objects stale.
@@ -458,8 +462,8 @@ proc eco_hold_delay_cells {margin min_setup cell} {
     if {$iterm eq "NULL"} {
       set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
     }
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      puts [format "WARNING: hold endpoint %s (%.3f ns, %s) is not a standard-cell pin, left" \
+    if {$iterm eq "NULL"} {
+      puts [format "WARNING: hold endpoint %s (%.3f ns, %s) has no pin in the database, left" \
         $name $slack $corner]
       continue
     }
@@ -476,6 +480,17 @@ proc eco_hold_delay_cells {margin min_setup cell} {
   foreach fix $fixes {
     lassign $fix iterm x y name slack corner setup
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+    # SRAM pin: buffer beside it, delay cell behind
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      insert_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+        -buffer_cell $sram_buffer -location [list [um $x] [um $y]] \
+        -buffer_name hold_sram -net_name hold_sram_net
+      set buffer [[eco_net_driver [$iterm getNet]] getInst]
+      set pin [get_pins [$buffer getName]/A]
+      set iterm [$buffer findITerm A]
+    }
+
     insert_buffer -net [[$iterm getNet] getName] -load_pins $pin \
       -buffer_cell $cell -location [list [um $x] [um $y]] \
       -buffer_name hold_delay -net_name hold_delay_net
@@ -518,7 +533,7 @@ eco_route_start
 # on the estimates over the extraction, read u_claim_queue.g_entry[52]
 # .hyp[1] SCD at +0.030 ns, and the route gave back -0.030 ns (probe hold-2,
 # runs/route.rst section 53).
-set hold_delays [eco_hold_delay_cells 0.03 1.0 sg13g2_dlygate4sd1_1]
+set hold_delays [eco_hold_delay_cells 0.03 1.0 sg13g2_dlygate4sd1_1 sg13g2_buf_4]
 
 # Changed nets get placement estimates, the rest keep the extraction, as in
 # a round (flow/eco.tcl).
