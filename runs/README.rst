@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-25.
+``signoff run signoff/bdet.toml --record``, here from run so-27.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -194,4 +194,12 @@ so-rtl-9   73eb815  function      8, 94,572 logic    n/a       n/a       n/a    
 so-rtl-10  6645212  function      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         rtl.rst
 clean-15   4806b9c  make signoff  8, 91,966 logic    0.06      0.00      0.03       0         0        n/a         route.rst
 so-25      4806b9c  sign-off      8, 91,966 logic    0.06      0.00      0.03       0         0        n/a         route.rst
+arr-1      draft    clock stage   8, 91,966 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+clean-16   fc67a7a  make signoff  8, 94,572 logic    0.10      0.00      -0.03      0         0        n/a         route.rst
+so-26      fc67a7a  sign-off      8, 94,572 logic    n/a       n/a       -0.03      0         0        n/a         route.rst
+cross-1    2e8410c  sign-off      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+hold-3     561bbe7  clock stage   8, 94,572 logic    0.10      0.00      0.03       n/a       0        n/a         route.rst
+so-27      561bbe7  sign-off      8, 94,572 logic    0.10      0.00      0.03       0         0        n/a         route.rst
+integ-9    561bbe7  integration   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+handoff-5  561bbe7  hand-off      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
