@@ -6,7 +6,7 @@ bdet integration notes
 ========
 
 bdet is delivered to the chip as one hard block on IHP SG13G2. It holds
-91,966 logic cells (so-20's size check, buffers and ties aside) and seven
+94,572 logic cells (so-27's size check, buffers and ties aside) and seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
 runs its core at 118 MHz (8.47 ns) and has three clocks, three resets, a
 sample port on the west edge, a packet port on the east edge, an AXI4-Lite
@@ -14,50 +14,39 @@ slave on the north edge and eight scan chains on the south edge. The ports and
 registers are specified in the interface document, and the function in the
 specification.
 
-The figures below come from the final database of run clean-10 (commit
-42237ac), on which the sign-off command passed (run so-20, SIGNOFF PASS)
-and the own checks passed except the east band's density, unless a table
-names another run. They are not the current flow's: from e0675c3 the
-global placement holds a share of both bands, and the full build of that
-flow (clean-11, runs/route.rst section 51) gave another placement and
-clock tree, whose sign-off run so-21 failed the clock slew at one pin and
-whose axi_clk reached its registers later (2.795 ns mean, 2.980 ns latest
-at the slow corner in integ-8, against 2.423 and 2.488 ns below). The
-clock stage of dcc9443 fixed both (clean-12: so-22 SIGNOFF PASS, axi_clk
-2.317 ns latest in the own check clock-insertion, port skew 0.309 ns).
-These notes were not rewritten from clean-11 or clean-12. The runs are listed in the
-following table.
+The figures below come from the final database of run clean-16
+(eco_clock), unless a table names another run. clean-16 built the RTL of
+commit fc67a7a through its ECO rounds, and its clock stage was run last at
+561bbe7, which changes only the clock stage and the sign-off configuration.
+Its sign-off run so-27 passed every check that applies (SIGNOFF PASS).
+The runs are listed in the following table.
 
 =========  =======  ==============================================================
 Run        Commit   What it made
 =========  =======  ==============================================================
-clean-2    768019b  ``make signoff`` from a clean checkout, final database 9_eco,
-                    the views and the own checks (runs/route.rst, section 38);
-                    named below only for the stricter antenna reading
-clean-7    9ef9bad  ``make signoff`` in clean-5's clone (built to 6_final from
-                    commit 7bd9079, the stages before the ECO rounds kept by
-                    their content stamps): the three ordinary ECO rounds, the
-                    views, the sign-off run so-18 and the own checks
-                    (runs/route.rst, section 48)
-clean-9    a239be8  ``make signoff`` in the same clone: the two closing ECO
-                    rounds (eco-34, eco-35), final database eco_best (a copy
-                    of 10_eco), its extraction at three corners, the views,
-                    the sign-off run so-19 and the own checks (runs/route.rst,
-                    section 49)
-clean-10   42237ac  ``make signoff`` in the same clone: the clock stage eco_clock
-                    (eco-36) on eco_best, the final database, the views, the
-                    sign-off run so-20 and the own checks (flow files as at
-                    0098a6b; runs/route.rst, section 49)
-integ-7    42237ac  scripts/integration_figures.sh on clean-10's eco_clock.odb and
+clean-16   fc67a7a  ``make signoff`` from a clean checkout through the three
+                    ordinary and two closing ECO rounds (eco_best, a copy of
+                    11_eco), then ``make eco`` at 561bbe7, which ran the clock
+                    stage eco_clock again on eco_best to give the final database
+so-27      561bbe7  ``signoff run signoff/bdet.toml -D final=eco_clock``, the
+                    sign-off run on clean-16's final database
+integ-9    561bbe7  scripts/integration_figures.sh on clean-16's eco_clock.odb and
                     its slow, typical and fast extraction, one corner a session,
                     one thread
-handoff-4  42237ac  ``make views-check`` in the same clone after clean-10
+handoff-5  561bbe7  ``make views`` and ``make views-check`` in the same clone
+                    after clean-16
 =========  =======  ==============================================================
 
-The misses that remain open on clean-10's final database are listed in the
-README and in signoff/pending, each with its figure; each can move the
-figures of this document. The figures are made again by running the
-script on a later database, which writes build/integration/figures.txt::
+The own checks of ``make own-checks`` were run one by one on clean-16.
+check-floorplan, xcheck, clock-gates, sky130, sky130-bench and ref-compare
+ran beside the ECO rounds, and clock-insertion, idle-power and scan-shift
+ran on the final database, the first two with so-27's extraction. All nine
+passed.
+
+No sign-off miss is open on clean-16, and signoff/pending holds no row.
+The README lists the design's known limits, and a later build will move
+the figures of this document. The figures are made again by running the script on a later
+database, which writes build/integration/figures.txt::
 
     scripts/integration_figures.sh build/flow
 
@@ -69,7 +58,7 @@ script on a later database, which writes build/integration/figures.txt::
 
 The block is a rectangle with its origin at the south-west corner of the
 die. Its outline and the SRAM placements are listed in the following table
-(run integ-7, coordinates in um).
+(run integ-9, coordinates in um).
 
 =============  ===========  ==============================  ================
 Object         Orientation  Lower left to upper right       Role
@@ -103,7 +92,7 @@ The block has 221 signal pins (104 inputs, 117 outputs) and the two supply
 pins of section 3. Every signal pin is a 0.72 x 0.20 um rectangle at the die
 edge, on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. The pins by edge are listed in the following table (run
-integ-7). Positions are the pin centres along the edge, in um from the
+integ-9). Positions are the pin centres along the edge, in um from the
 south-west corner.
 
 =====  ======  =====================================  ====  =====================
@@ -127,7 +116,7 @@ South  Metal4  test_mode                              1     x 1,294.08
 =====  ======  =====================================  ====  =====================
 
 The bits of a bus are not in index order along the edge, because the pin
-placer orders them by their connections inside. The PIN lines of integ-7's
+placer orders them by their connections inside. The PIN lines of integ-9's
 figures.txt give the edge, layer and position of every pin, and the hand-off
 includes a pin-order file (section 11). s_axi_wdata[31:24] and
 s_axi_wstrb[3] have no load inside the block, because no register has a
@@ -139,18 +128,20 @@ of it.
 --------------
 
 Every output is driven by an sg13g2_buf_1, and every input that has a load
-enters one buffer or delay cell (sample_clk two). The cells behind the pins
-are listed in the following table (run integ-7, read from eco_best.v).
+enters one buffer or delay cell. The nine inputs without a load (section
+2.2) enter no cell. The cells behind the pins are listed in the following
+table (run integ-9, ports read from eco_clock.v).
 
 ========================  =====================================================
 Cell                      Pins
 ========================  =====================================================
-sg13g2_buf_16             core_clk, sample_clk (two cells)
-sg13g2_dlygate4sd3_1      axi_clk, core_rst_n, s_axi_wdata[17], s_axi_wdata[18],
-                          s_axi_wdata[21], scan_in[3:0]
-sg13g2_buf_1              84 other inputs with a load, and all 117 outputs
-sg13g2_antennanp          diodes on scan_in[0] and scan_in[5] (two each),
-                          scan_in[2] and scan_in[3] (one each)
+sg13g2_buf_16             core_clk, sample_clk
+sg13g2_buf_4              axi_clk
+sg13g2_dlygate4sd3_1      s_axi_wdata[23:16], scan_in[4:1]
+sg13g2_buf_1              80 other inputs with a load, and all 117 outputs
+sg13g2_antennanp          diodes on scan_in[0], scan_in[2], scan_in[4] and
+                          scan_in[5] (two each), scan_in[1] and scan_in[3]
+                          (one each)
 ========================  =====================================================
 
 3 Power
@@ -162,7 +153,7 @@ sg13g2_antennanp          diodes on scan_in[0] and scan_in[5] (two each),
 The block has one supply, VDD at 1.2 V with VSS, which feeds the standard
 cells and the SRAMs' VDD! and VDDARRAY! alike. Its supply pins are the
 vertical TopMetal1 straps of its grid, each running nearly the full height
-of the die. They are listed in the following table (run integ-7, x in um).
+of the die. They are listed in the following table (run integ-9, x in um).
 
 ===  =================================  ===========  ===================
 Net  Shapes                             Width        y
@@ -180,10 +171,10 @@ Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
 2.0 um wide every 75.6 um over the SRAMs, which cross the SRAMs' Metal4
 supply stripes, and the north and south sides of the core ring on Metal5.
 TopMetal2 holds no shape of the block, and signals are routed on Metal1 to
-Metal5 only (so-20 found no net above Metal5 and none above TopMetal1).
+Metal5 only (so-27 found no net above Metal5 and none above TopMetal1).
 The chip connects its TopMetal2 grid to the block with TopVia2 onto the
 TopMetal1 straps, anywhere along their length, and should reach every strap
-of both nets. so-20 computed the
+of both nets. so-27 computed the
 drop with ideal supplies on all 19 shapes of each net, so a chip grid that
 leaves straps unconnected gives a larger drop inside the block than the
 figure below.
@@ -195,16 +186,16 @@ The drops of the chip grid and of the block add, so the limit is shared.
 The block's share is the specification's limit of 3% per rail (36 mV at
 1.2 V), from its TopMetal1 pins to its cells. The chip's own grid, up to
 those pins, must fit in what the chip's limit leaves after that 3%. The
-block's figures are listed in the following table (run so-20, static
+block's figures are listed in the following table (run so-27, static
 analysis with ideal supplies at the pins).
 
 ====================  ===========================================
 Figure                Value
 ====================  ===========================================
-Power, workload       37.14 mW (typical corner, func mode, bench
+Power, workload       34.17 mW (typical corner, func mode, bench
                       run +test=workload)
-Drop, VDD             1.83 mV (0.153%)
-Drop, VSS             1.41 mV (0.118%)
+Drop, VDD             1.00 mV (0.083%)
+Drop, VSS             0.99 mV (0.083%)
 ====================  ===========================================
 
 The power figure uses activity from a zero-delay simulation, so it leaves
@@ -239,25 +230,24 @@ in the block's analysis and comes out of the slack of the crossing paths
 -------------------------
 
 The worst slack of the paths between core_clk and axi_clk is listed in the
-following table (run integ-7, func mode, in ns, uncertainty included).
+following table (run integ-9, func mode, in ns, uncertainty included).
 
 ===========================  ======  ======  ======
 Paths                        slow    typ     fast
 ===========================  ======  ======  ======
-core_clk to axi_clk, setup   1.611   4.337   5.845
-core_clk to axi_clk, hold    0.603   0.467   0.360
-axi_clk to core_clk, setup   0.103   3.377   5.199
-axi_clk to core_clk, hold    0.933   0.453   0.189
+core_clk to axi_clk, setup   1.063   3.992   5.652
+core_clk to axi_clk, hold    0.957   0.630   0.419
+axi_clk to core_clk, setup   0.325   3.642   5.403
+axi_clk to core_clk, hold    0.471   0.260   0.136
 ===========================  ======  ======  ======
 
 An axi_clk edge that arrives late against core_clk costs the core-to-AXI
 hold paths and the AXI-to-core setup paths. One that arrives early costs
 the core-to-AXI setup paths and the AXI-to-core hold paths. On this
-database the chip may let axi_clk arrive at most 0.189 ns early (fast
-corner, AXI-to-core hold) and at most 0.103 ns late (slow corner,
-AXI-to-core setup: cmd_index[3] of the AXI slave to scan_entry[30] of the
-claim queue, which was the block's worst setup path, at -0.377 ns, in
-so-17 on the database before the third ECO round).
+database the chip may let axi_clk arrive at most 0.136 ns early (fast
+corner, AXI-to-core hold) and at most 0.325 ns late (slow corner,
+AXI-to-core setup). The late bound is set by the path from
+cmd_queue_index[4] of the AXI slave to test_stale of the claim queue.
 A divider that launches axi_clk from a core_clk edge must have its delay
 balanced against the core_clk path to the block.
 
@@ -265,7 +255,7 @@ balanced against the core_clk path to the block.
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-7, late rising arrival, func
+is listed in the following table (run integ-9, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -273,59 +263,52 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    12980   1.912     2.323  2.597   2.212
-axi_clk     slow    137     2.339     2.423  2.488   2.308
-sample_clk  slow    358     1.661     1.807  1.865   1.721
-core_clk    typ     12980   1.226     1.580  1.774   1.505
-axi_clk     typ     137     1.463     1.527  1.570   1.454
-sample_clk  typ     358     1.042     1.138  1.179   1.083
-core_clk    fast    12980   0.851     1.133  1.306   1.079
-axi_clk     fast    137     0.979     1.029  1.060   0.980
-sample_clk  fast    358     0.685     0.757  0.788   0.721
+core_clk    slow    13352   1.628     1.992  2.186   1.898
+axi_clk     slow    174     1.830     1.969  2.044   1.875
+sample_clk  slow    358     1.385     1.464  1.478   1.394
+core_clk    typ     13352   1.095     1.326  1.471   1.263
+axi_clk     typ     174     1.164     1.254  1.302   1.194
+sample_clk  typ     358     0.881     0.950  0.960   0.904
+core_clk    fast    13352   0.775     0.932  1.050   0.888
+axi_clk     fast    174     0.789     0.852  0.886   0.812
+sample_clk  fast    358     0.602     0.650  0.659   0.619
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. On clean-10's
-final database (eco_clock; integ-7) core_clk's latest sink reads 2.597 ns
-at the slow corner on the stage's own extraction, and the own check
-clock-insertion reads 2.623 ns on so-20's extraction, within the
-specification's 2.7 ns. The clock stage took the two late leaves of the
-lane sequencer's gated tree off a detoured net (runs/route.rst, section
-49); before it, clean-9 read 2.759 ns (integ-6) and 2.788 ns (own check).
-Earlier readings, listed in runs/README.rst,
-were 2.784 ns on clean-7's (so-18's extraction), 2.503 ns on clean-5's
-final database (integ-3), whose extraction left three core_clk trunk nets
-open, and 2.612 ns on clean-4's
-routed database before any ECO round (integ-2).
+ports are clocked together with the block's mean register. On clean-16's
+final database core_clk's latest sink reads 2.186 ns at the slow corner on
+the clock stage's own extraction (integ-9), and the own check
+clock-insertion reads 2.213 ns on so-27's extraction, within the
+specification's 2.7 ns.
 
 4.4 Port skew
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-7, midway between
+an output are listed in the following table (run integ-9, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    84         2.010     2.469   2.212      0.257
-axi_clk     slow    135        2.228     2.369   2.308      0.080
-sample_clk  slow    348        1.582     1.776   1.721      0.139
-core_clk    typ     84         1.298     1.686   1.505      0.207
-axi_clk     typ     135        1.393     1.495   1.454      0.061
-sample_clk  typ     348        0.992     1.123   1.083      0.091
-core_clk    fast    84         0.903     1.213   1.079      0.176
-axi_clk     fast    135        0.932     1.010   0.980      0.048
-sample_clk  fast    348        0.653     0.751   0.721      0.068
+core_clk    slow    82         1.695     1.979   1.898      0.202
+axi_clk     slow    172        1.743     1.947   1.875      0.132
+sample_clk  slow    348        1.320     1.408   1.394      0.074
+core_clk    typ     82         1.135     1.291   1.263      0.128
+axi_clk     typ     172        1.108     1.240   1.194      0.085
+sample_clk  typ     348        0.840     0.914   0.904      0.065
+core_clk    fast    82         0.803     0.895   0.888      0.085
+axi_clk     fast    172        0.752     0.844   0.812      0.060
+sample_clk  fast    348        0.573     0.627   0.619      0.045
 ==========  ======  =========  ========  ======  =========  =====
 
 Every skew is within the bounds of sign-off's clocks check in func mode
 (0.5 ns for core_clk, 0.508 ns for axi_clk, 0.75 ns for sample_clk), which
-passed in so-20. The register farthest from the reference at the slow
-corner is u_slot_buffer.u_slot0.rdata[6] for core_clk,
-u_axi_regs.s_axi_bvalid for axi_clk and u_sample_fifo.storage[241] for
+passed in so-27. The register farthest from the reference at the slow
+corner is u_lane_array.u_combiner.u_comb.rdata[53] for core_clk,
+u_axi_regs.s_axi_rdata[16] for axi_clk and u_sample_fifo.write_bin[4] for
 sample_clk.
 
 5 Resets
@@ -439,7 +422,7 @@ Every input is assumed to be driven by an sg13g2_buf_4, and every output to
 carry 10 fF. In the func mode sample_rst_n is also bounded to one core
 period (8.47 ns) into the block with its hold check cut, as the sample
 FIFO's crossings are, and scan_en and test_mode are held at 0 by case
-analysis. so-20 passed its check of these budgets against the
+analysis. so-27 passed its check of these budgets against the
 specification's (sdc PASS), and its worst setup and hold paths lie inside
 the block.
 
@@ -449,18 +432,18 @@ the block.
 The block has eight scan chains, each of one clock domain. Every flop is
 scanned except the first stage of each synchronizer, and the SRAM arrays are
 not in any chain. The chains are listed in the following table (lengths from
-clean-10's own check scan-shift on the final database, pins from integ-7).
+clean-16's own check scan-shift on the final database, pins from integ-9).
 
 =====  ==========  =====  ==========  ===========  ======
 Chain  Clock       Flops  Input       Output       x (um)
 =====  ==========  =====  ==========  ===========  ======
-0      core_clk    2161   scan_in[0]  scan_out[0]  815.04
-1      core_clk    2161   scan_in[1]  scan_out[1]  816.96
-2      core_clk    2161   scan_in[2]  scan_out[2]  818.88
-3      core_clk    2161   scan_in[3]  scan_out[3]  820.80
-4      core_clk    2161   scan_in[4]  scan_out[4]  822.72
-5      core_clk    2161   scan_in[5]  scan_out[5]  824.64
-6      axi_clk     136    scan_in[6]  scan_out[6]  826.56
+0      core_clk    2223   scan_in[0]  scan_out[0]  815.04
+1      core_clk    2223   scan_in[1]  scan_out[1]  816.96
+2      core_clk    2223   scan_in[2]  scan_out[2]  818.88
+3      core_clk    2223   scan_in[3]  scan_out[3]  820.80
+4      core_clk    2223   scan_in[4]  scan_out[4]  822.72
+5      core_clk    2223   scan_in[5]  scan_out[5]  824.64
+6      axi_clk     173    scan_in[6]  scan_out[6]  826.56
 7      sample_clk  352    scan_in[7]  scan_out[7]  828.48
 =====  ==========  =====  ==========  ===========  ======
 
@@ -470,15 +453,16 @@ from one 25 MHz (40 ns) tester source, rising edges together. test_mode
 forces every clock gate open and bypasses the reset synchronizers.
 Functional operation takes scan_en = 0 and test_mode = 0. The constraints
 time two modes, func and shift, so capture cycles (scan_en = 0 with
-test_mode = 1) are not timed as a mode of their own. clean-10's scan-shift
-check shifted a pattern through all eight chains of the final database.
+test_mode = 1) are not timed as a mode of their own. The own check scan-shift
+on clean-16 shifted a pattern through all eight chains of the final
+database.
 
 8 SRAM test and delay pins
 ==========================
 
 The SRAMs' BIST port is not used, and the SRAMs have no test access of their
 own at the block's pins. Their tie-offs are listed in the following table
-(run integ-7, pins over all seven macros).
+(run integ-9, pins over all seven macros).
 
 ===============================================  =====  ============  ========
 Pins                                             Level  Cell          Count
@@ -514,27 +498,21 @@ A_BIST_EN                          50.4075                Metal3  3.2 (Metal2),
 A_DOUT[63:0]                       diffusion 0.988        Metal2
 =================================  =====================  ======  =================
 
-The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-20's antenna check
+The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-27's antenna check
 finds no net over its rule on the final database, the nets into the SRAMs
-included. The two standard-cell nets that so-18 found over the ratio of
-200 (net18004 and net18622) each end at a gate that the first closing
-round gave a buffer beside it (runs/route.rst, section 49). clean-2's
-reading with the stricter antenna deck (the kit's deck without the credit
-for a diode that only a higher metal joins, on the GDS with the SRAMs' own
-layout) showed two nets over a ratio of 200 then: 203.7 on a gate inside
-SLOT1 at (23.09, 480.33) um, 5.9 um from its pin edge, and 201.0 on a
-standard-cell gate at (1,321.38, 786.72) um. They are figures of the
-stricter reading on clean-2's database, not of sign-off, and that reading
-was not repeated on clean-10's.
+included. The stricter antenna deck (the kit's deck without the credit for
+a diode that only a higher metal joins, read by ``make antenna-strict`` on
+the GDS with the SRAMs' own layout) was not run on clean-16, so no figure of
+it is given for this database.
 
 For the chip's own nets, every input pin ends on the gates of section 2.3
-(sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_2 0.2132 um2, sg13g2_buf_4
-0.3146 um2, sg13g2_buf_16 1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2
-of gate area on Metal1, from the kit's cell LEF), and every output is
-driven by an sg13g2_buf_1 with 0.7086 um2 of diffusion. clean-10's LEF view
-carries ANTENNAMODEL and ANTENNAGATEAREA or ANTENNADIFFAREA on its signal
-pins (225 statements), so a chip check that reads it sees the gates and
-drivers behind them.
+(sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_4 0.3146 um2, sg13g2_buf_16
+1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2 of gate area on Metal1, from
+the kit's cell LEF), and every output is driven by an sg13g2_buf_1 with
+0.7086 um2 of diffusion. The LEF view of handoff-5 carries ANTENNAMODEL on
+every input and 227 ANTENNAGATEAREA or ANTENNADIFFAREA statements on the
+signal pins, the diffusion of the diodes on scan_in[5:0] included, so a chip
+check that reads it sees the gates and drivers behind them.
 
 10 Estimates
 ============
@@ -545,10 +523,10 @@ estimates:
 - The sky130 reference is synthesized only and timed with ideal clocks, no
   wires and the typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 at
   every corner, because that SRAM has typical views only. Its setup slack at
-  12.5 ns in clean-10's own check sky130 is 2.043 ns (ss_100C_1v60), 2.229 ns
-  (tt_025C_1v80) and 2.314 ns (ff_n40C_1v95). Its packet output equalled
-  the IHP netlist's cycle for cycle on the workload (clean-10's ref-compare,
-  75 words), and all 24 bench runs passed on it (clean-10's sky130-bench).
+  12.5 ns in clean-16's own check sky130 is 2.085 ns (ss_100C_1v60), 2.394 ns
+  (tt_025C_1v80) and 2.429 ns (ff_n40C_1v95). Its packet output equalled
+  the IHP netlist's cycle for cycle on the workload (clean-16's ref-compare,
+  75 words), and all 24 bench runs passed on it (clean-16's sky130-bench).
 - The IHP SRAM has slow, typical and fast views, but its fast view is
   characterized at -55 C and the cells' at -40 C. The fast corner pairs the
   two.
@@ -562,15 +540,15 @@ estimates:
 =================
 
 The hand-off views are built by ``make handoff`` from the flow's last
-database (eco_best), one Liberty view a corner in a session of its own.
-clean-10 built them in its ``make signoff``, and ``make views-check`` in the
-same clone (run handoff-4) read each one back; every read-back passed. The
+database (eco_clock), one Liberty view a corner in a session of its own.
+Run handoff-5 built them from clean-16's final database with ``make views``,
+and ``make views-check`` read each one back. Every read-back passed. The
 deliverables are listed below, in build/flow/views/.
 
 - bdet.gds: the block merged with the SRAMs' own layout. KLayout read it
-  back with 218 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
+  back with 217 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
   compared its 223 pins with the LEF's, and found Metal1 to Metal5 and
-  TopMetal1 obstructed. so-20's LVS found no macro that differs from its
+  TopMetal1 obstructed. so-27's LVS found no macro that differs from its
   own GDS.
 - bdet.lef: the outline of section 2.1, the 221 signal pins of section 2.2
   with their antenna values, the supply pins of section 3.1 on TopMetal1,
@@ -578,7 +556,7 @@ deliverables are listed below, in build/flow/views/.
   of it on TopMetal1 (the straps left open), nothing on TopMetal2.
 - bdet_slow.lib and bdet_fast.lib: the block's timing at the slow and fast
   corners, written from an SDC without set_driving_cell. OpenSTA read both
-  back (pkt_valid clock to output 3.571 ns slow, 1.500 ns fast). A typical
+  back (pkt_valid clock to output 3.315 ns slow, 1.388 ns fast). A typical
   view is not among the deliverables.
 - bdet.v: the gate netlist, fill cells removed.
 - bdet_slow.spef, bdet_typ.spef and bdet_fast.spef: the extraction at each
@@ -588,7 +566,7 @@ deliverables are listed below, in build/flow/views/.
   of the flow and gives every clock, generated clock, case analysis and port
   delay by number in both modes.
 - bdet_pins.txt: the pin order, generated by flow/handoff/pin_order.tcl
-  from eco_best.odb and the hand-off SDC, with every port's edge, order,
+  from eco_clock.odb and the hand-off SDC, with every port's edge, order,
   layer, position and clock.
 - bdet_sky130.v: the sky130 reference netlist, which OpenSTA read back
   with the sky130 cells.
