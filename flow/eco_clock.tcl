@@ -561,7 +561,13 @@ report_slack $report clock {slow typ fast}
 repair_timing -hold -hold_margin 0.03
 report_slack $report repaired {slow typ fast}
 
+# A cell added among the registers of an SRAM output fence joins the fence
+# before legalization, as in a round (flow/eco_lib.tcl): the fences are
+# exclusive, so a buffer that the electrical or hold step puts at an outer
+# macro's pin is otherwise legalized outside its channel, and the pin then
+# drives the wire to it.
 set held [eco_lock_unchanged $placed]
+set fence_joins [join_output_fences]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -588,6 +594,7 @@ puts $report [format "%-28s %8d slew, %d load" "electrical misses before" {*}$el
 puts $report [format "%-28s %8d" "drivers sized (electrical)" $electrical_resized]
 puts $report [format "%-28s %8d" "buffers added (electrical)" $electrical_buffers]
 puts $report [format "%-28s %8d" "hold delay cells" $hold_delays]
+puts $report [format "%-28s %8d" "cells joined to fences" $fence_joins]
 puts $report [format "%-28s %8d" "cells added" $added]
 puts $report [format "%-28s %8d" "cells resized" $resized]
 puts $report [format "%-28s %8d" "cells moved" $moved]
