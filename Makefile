@@ -93,7 +93,13 @@ $(eval $(call stage,2_5_pdn,pdn,2_4_scan_swap.odb))
 # database, and two with the placer alone on one thread and the session on 8
 # gave two placements (probe det-3, runs/route.rst section 54). A divergence
 # (GPL-0307) gets a second session with a smaller phi coefficient
-# (flow/global_place.tcl).
+# (flow/global_place.tcl). The stage adds each SRAM output fence's members
+# in the order of their names: in the order of their handles' strings, which
+# follow where the data lie, one database placed in two clones at different
+# paths with different environments converged in one and diverged in the
+# other, and in name order both sessions gave the same log, the same
+# divergence and, after the retry, byte-identical databases (probe det-4,
+# runs/route.rst section 56).
 $(STAMPS)/3_1_global_place.hash: flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/2_5_pdn.odb
 
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.hash

@@ -92,7 +92,13 @@ dict for {role macro} $macros {
       }
     }
   }
-  set members [lsort -unique $members]
+  # in the order of their names: handles sorted as strings would follow
+  # where the session's data lie, and the group's order steers the placer
+  set by_name {}
+  foreach member $members {
+    dict set by_name [$member getName] $member
+  }
+  set members [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
   dict set fenced $role $members
   set count 0
   foreach member $members {
