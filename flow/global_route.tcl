@@ -102,6 +102,21 @@ report_slack $report design {slow typ fast}
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -max_passes 5 -skip_last_gasp
+join_output_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_setup.rpt
+estimate_parasitics -global_routing
+report_slack $report setup {slow typ fast}
+
+# Hold is repaired on placement estimates, and its buffers' nets are routed
+# once after it. On global-route parasitics every hold buffer routes its
+# nets again, each by maze routing where the SRAM channels are full: on
+# 6f0312a's placement the repair of 215 endpoints, mostly SRAM inputs, added
+# about one buffer a minute (clean-17, stopped after 30 minutes). Hold paths
+# are short, and a placement estimate gives a wire less delay than its route,
+# which errs to the side of more repair.
+global_route -start_incremental
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 join_output_fences
 detailed_placement
