@@ -112,9 +112,10 @@ report_slack $report setup {slow typ fast}
 # once after it. On global-route parasitics every hold buffer routes its
 # nets again, each by maze routing where the SRAM channels are full: on
 # 6f0312a's placement the repair of 215 endpoints, mostly SRAM inputs, added
-# about one buffer a minute (clean-17, stopped after 30 minutes). Hold paths
-# are short, and a placement estimate gives a wire less delay than its route,
-# which errs to the side of more repair.
+# about one buffer a minute (clean-17, stopped after 30 minutes). The
+# estimate is not a bound: after this repair clean-17's global-route
+# parasitics read hold at -0.047 / -0.089 / -0.095 ns (slow, typical, fast),
+# which the ECO rounds repair on the extraction.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
