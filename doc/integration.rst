@@ -19,7 +19,14 @@ The figures below come from the final database of run clean-16
 commit fc67a7a through its ECO rounds, and its clock stage was run last at
 561bbe7, which changes only the clock stage and the sign-off configuration.
 Its sign-off run so-27 passed every check that applies (SIGNOFF PASS).
-The runs are listed in the following table.
+The flow has changed since then in its global placement, global route and
+clock stages, so a clean build of the current flow gives another layout,
+whose figures have not yet been read for this document. The outline,
+SRAM placements, pins and supply straps are made before the placement, and
+on clean-17's routed database (6_final) they read as in sections 2.1, 2.2
+and 3.1, as did the scan chains' lengths in its own check
+check-floorplan. The runs are listed in the following
+table.
 
 =========  =======  ==============================================================
 Run        Commit   What it made

@@ -202,4 +202,9 @@ hold-3     561bbe7  clock stage   8, 94,572 logic    0.10      0.00      0.03   
 so-27      561bbe7  sign-off      8, 94,572 logic    0.10      0.00      0.03       0         0        n/a         route.rst
 integ-9    561bbe7  integration   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 handoff-5  561bbe7  hand-off      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+fj-1       dc6ce35  clock stage   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+det-4      6f0312a  placement     8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+grt-3      6f0312a  global route  8, 94,572 logic    n/a       n/a       -0.15      n/a       n/a      n/a         route.rst
+clean-17   bf7d048  ECO rounds    8, 94,572 logic    -0.15     -0.33     0.00       0         0        n/a         route.rst
+clean-17b  bf7d048  route         8, 94,572 logic    -0.38     -7.3      -0.10      0         0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
