@@ -205,7 +205,7 @@ handoff-5  561bbe7  hand-off      8, 94,572 logic    n/a       n/a       n/a    
 fj-1       dc6ce35  clock stage   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 det-4      6f0312a  placement     8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 grt-3      6f0312a  global route  8, 94,572 logic    n/a       n/a       -0.15      n/a       n/a      n/a         route.rst
-clean-17   bf7d048  ECO rounds    8, 94,572 logic    -0.00     -0.00     0.01       0         0        n/a         route.rst
+clean-17   bf7d048  ECO rounds    8, 94,572 logic    0.11      0.00      0.01       0         0        n/a         route.rst
 clean-17b  bf7d048  route         8, 94,572 logic    -0.38     -7.3      -0.10      0         0        n/a         route.rst
 cs-1       bf7d048  clock stage   8, 94,572 logic    -0.00     -0.00     0.03       n/a       0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
