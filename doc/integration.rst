@@ -6,7 +6,7 @@ bdet integration notes
 ========
 
 bdet is delivered to the chip as one hard block on IHP SG13G2. It holds
-94,572 logic cells (so-27's size check, buffers and ties aside) and seven
+94,572 logic cells (so-28's size check, buffers and ties aside) and seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
 runs its core at 118 MHz (8.47 ns) and has three clocks, three resets, a
 sample port on the west edge, a packet port on the east edge, an AXI4-Lite
@@ -14,43 +14,37 @@ slave on the north edge and eight scan chains on the south edge. The ports and
 registers are specified in the interface document, and the function in the
 specification.
 
-The figures below come from the final database of run clean-16
-(eco_clock), unless a table names another run. clean-16 built the RTL of
-commit fc67a7a through its ECO rounds, and its clock stage was run last at
-561bbe7, which changes only the clock stage and the sign-off configuration.
-Its sign-off run so-27 passed every check that applies (SIGNOFF PASS).
-The flow has changed since then in its global placement, global route and
-clock stages, so a clean build of the current flow gives another layout,
-whose figures have not yet been read for this document. The outline,
-SRAM placements, pins and supply straps are made before the placement, and
-on clean-17's routed database (6_final) they read as in sections 2.1, 2.2
-and 3.1, as did the scan chains' lengths in its own check
-check-floorplan. The runs are listed in the following
-table.
+The figures below come from the final database of run clean-17
+(eco_clock), unless a table names another run. clean-17 is ``make
+signoff`` of the current flow from a clean checkout, and its sign-off run
+so-28 passed every check that applies (SIGNOFF PASS). The runs are listed
+in the following table.
 
 =========  =======  ==============================================================
 Run        Commit   What it made
 =========  =======  ==============================================================
-clean-16   fc67a7a  ``make signoff`` from a clean checkout through the three
-                    ordinary and two closing ECO rounds (eco_best, a copy of
-                    11_eco), then ``make eco`` at 561bbe7, which ran the clock
-                    stage eco_clock again on eco_best to give the final database
-so-27      561bbe7  ``signoff run signoff/bdet.toml -D final=eco_clock``, the
-                    sign-off run on clean-16's final database
-integ-9    561bbe7  scripts/integration_figures.sh on clean-16's eco_clock.odb and
-                    its slow, typical and fast extraction, one corner a session,
-                    one thread
-handoff-5  561bbe7  ``make views`` and ``make views-check`` in the same clone
-                    after clean-16
+clean-17   bf7d048  ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+                    through the three ordinary and two closing ECO rounds
+                    (eco_best, a copy of 11_eco) and the clock stage eco_clock
+                    on eco_best, which gives the final database; its global
+                    route ran at d876180, which differs from bf7d048 in a
+                    comment only
+so-28      bf7d048  ``signoff run signoff/bdet.toml -D final=eco_clock``, the
+                    sign-off run on clean-17's final database
+integ-10   bf7d048  scripts/integration_figures.sh on clean-17's eco_clock.odb
+                    and its slow, typical and fast extraction, one corner a
+                    session, one thread
+handoff-6  bf7d048  ``make views`` and ``make views-check`` in the same clone
+                    after clean-17
 =========  =======  ==============================================================
 
-The own checks of ``make own-checks`` were run one by one on clean-16.
+The own checks of ``make own-checks`` were run one by one on clean-17.
 check-floorplan, xcheck, clock-gates, sky130, sky130-bench and ref-compare
-ran beside the ECO rounds, and clock-insertion, idle-power and scan-shift
-ran on the final database, the first two with so-27's extraction. All nine
-passed.
+ran beside the route and the first ECO round, and clock-insertion,
+idle-power and scan-shift ran on the final database, the first two with
+so-28's extraction. All nine passed.
 
-No sign-off miss is open on clean-16, and signoff/pending holds no row.
+No sign-off miss is open on clean-17, and signoff/pending holds no row.
 The README lists the design's known limits, and a later build will move
 the figures of this document. The figures are made again by running the script on a later
 database, which writes build/integration/figures.txt::
@@ -65,7 +59,7 @@ database, which writes build/integration/figures.txt::
 
 The block is a rectangle with its origin at the south-west corner of the
 die. Its outline and the SRAM placements are listed in the following table
-(run integ-9, coordinates in um).
+(run integ-10, coordinates in um).
 
 =============  ===========  ==============================  ================
 Object         Orientation  Lower left to upper right       Role
@@ -99,7 +93,7 @@ The block has 221 signal pins (104 inputs, 117 outputs) and the two supply
 pins of section 3. Every signal pin is a 0.72 x 0.20 um rectangle at the die
 edge, on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. The pins by edge are listed in the following table (run
-integ-9). Positions are the pin centres along the edge, in um from the
+integ-10). Positions are the pin centres along the edge, in um from the
 south-west corner.
 
 =====  ======  =====================================  ====  =====================
@@ -123,7 +117,7 @@ South  Metal4  test_mode                              1     x 1,294.08
 =====  ======  =====================================  ====  =====================
 
 The bits of a bus are not in index order along the edge, because the pin
-placer orders them by their connections inside. The PIN lines of integ-9's
+placer orders them by their connections inside. The PIN lines of integ-10's
 figures.txt give the edge, layer and position of every pin, and the hand-off
 includes a pin-order file (section 11). s_axi_wdata[31:24] and
 s_axi_wstrb[3] have no load inside the block, because no register has a
@@ -137,18 +131,17 @@ of it.
 Every output is driven by an sg13g2_buf_1, and every input that has a load
 enters one buffer or delay cell. The nine inputs without a load (section
 2.2) enter no cell. The cells behind the pins are listed in the following
-table (run integ-9, ports read from eco_clock.v).
+table (run integ-10, ports read from eco_clock.v).
 
 ========================  =====================================================
 Cell                      Pins
 ========================  =====================================================
 sg13g2_buf_16             core_clk, sample_clk
 sg13g2_buf_4              axi_clk
-sg13g2_dlygate4sd3_1      s_axi_wdata[23:16], scan_in[4:1]
-sg13g2_buf_1              80 other inputs with a load, and all 117 outputs
-sg13g2_antennanp          diodes on scan_in[0], scan_in[2], scan_in[4] and
-                          scan_in[5] (two each), scan_in[1] and scan_in[3]
-                          (one each)
+sg13g2_dlygate4sd3_1      scan_in[1], scan_in[2]
+sg13g2_buf_1              90 other inputs with a load, and all 117 outputs
+sg13g2_antennanp          diodes on scan_in[0], scan_in[2] and scan_in[5]
+                          (two each)
 ========================  =====================================================
 
 3 Power
@@ -160,7 +153,7 @@ sg13g2_antennanp          diodes on scan_in[0], scan_in[2], scan_in[4] and
 The block has one supply, VDD at 1.2 V with VSS, which feeds the standard
 cells and the SRAMs' VDD! and VDDARRAY! alike. Its supply pins are the
 vertical TopMetal1 straps of its grid, each running nearly the full height
-of the die. They are listed in the following table (run integ-9, x in um).
+of the die. They are listed in the following table (run integ-10, x in um).
 
 ===  =================================  ===========  ===================
 Net  Shapes                             Width        y
@@ -178,10 +171,10 @@ Below the pins the grid holds Metal1 rails along the rows, Metal5 straps
 2.0 um wide every 75.6 um over the SRAMs, which cross the SRAMs' Metal4
 supply stripes, and the north and south sides of the core ring on Metal5.
 TopMetal2 holds no shape of the block, and signals are routed on Metal1 to
-Metal5 only (so-27 found no net above Metal5 and none above TopMetal1).
+Metal5 only (so-28 found no net above Metal5 and none above TopMetal1).
 The chip connects its TopMetal2 grid to the block with TopVia2 onto the
 TopMetal1 straps, anywhere along their length, and should reach every strap
-of both nets. so-27 computed the
+of both nets. so-28 computed the
 drop with ideal supplies on all 19 shapes of each net, so a chip grid that
 leaves straps unconnected gives a larger drop inside the block than the
 figure below.
@@ -193,16 +186,16 @@ The drops of the chip grid and of the block add, so the limit is shared.
 The block's share is the specification's limit of 3% per rail (36 mV at
 1.2 V), from its TopMetal1 pins to its cells. The chip's own grid, up to
 those pins, must fit in what the chip's limit leaves after that 3%. The
-block's figures are listed in the following table (run so-27, static
+block's figures are listed in the following table (run so-28, static
 analysis with ideal supplies at the pins).
 
 ====================  ===========================================
 Figure                Value
 ====================  ===========================================
-Power, workload       34.17 mW (typical corner, func mode, bench
+Power, workload       34.22 mW (typical corner, func mode, bench
                       run +test=workload)
-Drop, VDD             1.00 mV (0.083%)
-Drop, VSS             0.99 mV (0.083%)
+Drop, VDD             1.13 mV (0.094%)
+Drop, VSS             1.00 mV (0.083%)
 ====================  ===========================================
 
 The power figure uses activity from a zero-delay simulation, so it leaves
@@ -237,24 +230,26 @@ in the block's analysis and comes out of the slack of the crossing paths
 -------------------------
 
 The worst slack of the paths between core_clk and axi_clk is listed in the
-following table (run integ-9, func mode, in ns, uncertainty included).
+following table (run integ-10, func mode, in ns, uncertainty included).
 
 ===========================  ======  ======  ======
 Paths                        slow    typ     fast
 ===========================  ======  ======  ======
-core_clk to axi_clk, setup   1.063   3.992   5.652
-core_clk to axi_clk, hold    0.957   0.630   0.419
-axi_clk to core_clk, setup   0.325   3.642   5.403
-axi_clk to core_clk, hold    0.471   0.260   0.136
+core_clk to axi_clk, setup   3.004   5.092   6.284
+core_clk to axi_clk, hold    0.714   0.443   0.284
+axi_clk to core_clk, setup   0.277   3.648   5.339
+axi_clk to core_clk, hold    0.496   0.265   0.132
 ===========================  ======  ======  ======
 
 An axi_clk edge that arrives late against core_clk costs the core-to-AXI
 hold paths and the AXI-to-core setup paths. One that arrives early costs
 the core-to-AXI setup paths and the AXI-to-core hold paths. On this
-database the chip may let axi_clk arrive at most 0.136 ns early (fast
-corner, AXI-to-core hold) and at most 0.325 ns late (slow corner,
+database the chip may let axi_clk arrive at most 0.132 ns early (fast
+corner, AXI-to-core hold) and at most 0.277 ns late (slow corner,
 AXI-to-core setup). The late bound is set by the path from
-cmd_queue_index[4] of the AXI slave to test_stale of the claim queue.
+cmd_queue_index[1] of the AXI slave to scan_entry[31] of the claim queue,
+and the early bound by the path from cmd_toggle of the AXI slave to
+cmd_ack_toggle of the candidate table.
 A divider that launches axi_clk from a core_clk edge must have its delay
 balanced against the core_clk path to the block.
 
@@ -262,7 +257,7 @@ balanced against the core_clk path to the block.
 -------------------
 
 The delay from each clock pin to the block's register and SRAM clock pins
-is listed in the following table (run integ-9, late rising arrival, func
+is listed in the following table (run integ-10, late rising arrival, func
 mode, in ns). The reference is the mean arrival at the registers, midway
 between early and late and without the SRAMs, from which the port budgets
 of section 6 count.
@@ -270,52 +265,52 @@ of section 6 count.
 ==========  ======  ======  ========  =====  ======  =========
 Clock       Corner  Sinks   Earliest  Mean   Latest  Reference
 ==========  ======  ======  ========  =====  ======  =========
-core_clk    slow    13352   1.628     1.992  2.186   1.898
-axi_clk     slow    174     1.830     1.969  2.044   1.875
-sample_clk  slow    358     1.385     1.464  1.478   1.394
-core_clk    typ     13352   1.095     1.326  1.471   1.263
-axi_clk     typ     174     1.164     1.254  1.302   1.194
-sample_clk  typ     358     0.881     0.950  0.960   0.904
-core_clk    fast    13352   0.775     0.932  1.050   0.888
-axi_clk     fast    174     0.789     0.852  0.886   0.812
-sample_clk  fast    358     0.602     0.650  0.659   0.619
+core_clk    slow    13352   1.449     1.959  2.228   1.866
+axi_clk     slow    174     1.849     1.999  2.067   1.904
+sample_clk  slow    358     1.348     1.477  1.492   1.407
+core_clk    typ     13352   0.970     1.290  1.475   1.229
+axi_clk     typ     174     1.164     1.276  1.320   1.215
+sample_clk  typ     358     0.874     0.956  0.971   0.911
+core_clk    fast    13352   0.682     0.901  1.036   0.858
+axi_clk     fast    174     0.791     0.869  0.898   0.828
+sample_clk  fast    358     0.594     0.652  0.665   0.621
 ==========  ======  ======  ========  =====  ======  =========
 
 For its clock balancing the chip should take the reference as the block's
 insertion delay at each pin, so that the chip's registers on the block's
-ports are clocked together with the block's mean register. On clean-16's
-final database core_clk's latest sink reads 2.186 ns at the slow corner on
-the clock stage's own extraction (integ-9), and the own check
-clock-insertion reads 2.213 ns on so-27's extraction, within the
+ports are clocked together with the block's mean register. On clean-17's
+final database core_clk's latest sink reads 2.228 ns at the slow corner on
+the clock stage's own extraction (integ-10), and the own check
+clock-insertion reads 2.259 ns on so-28's extraction, within the
 specification's 2.7 ns.
 
 4.4 Port skew
 -------------
 
 The clock arrivals at the registers that capture from an input or launch to
-an output are listed in the following table (run integ-9, midway between
+an output are listed in the following table (run integ-10, midway between
 early and late, in ns). The skew is the largest distance of such a register
 from the reference of section 4.3.
 
 ==========  ======  =========  ========  ======  =========  =====
 Clock       Corner  Registers  Earliest  Latest  Reference  Skew
 ==========  ======  =========  ========  ======  =========  =====
-core_clk    slow    82         1.695     1.979   1.898      0.202
-axi_clk     slow    172        1.743     1.947   1.875      0.132
-sample_clk  slow    348        1.320     1.408   1.394      0.074
-core_clk    typ     82         1.135     1.291   1.263      0.128
-axi_clk     typ     172        1.108     1.240   1.194      0.085
-sample_clk  typ     348        0.840     0.914   0.904      0.065
-core_clk    fast    82         0.803     0.895   0.888      0.085
-axi_clk     fast    172        0.752     0.844   0.812      0.060
-sample_clk  fast    348        0.573     0.627   0.619      0.045
+core_clk    slow    82         1.640     2.018   1.866      0.226
+axi_clk     slow    172        1.761     1.969   1.904      0.143
+sample_clk  slow    348        1.284     1.421   1.407      0.123
+core_clk    typ     82         1.088     1.301   1.229      0.141
+axi_clk     typ     172        1.109     1.257   1.215      0.106
+sample_clk  typ     348        0.832     0.924   0.911      0.079
+core_clk    fast    82         0.758     0.884   0.858      0.100
+axi_clk     fast    172        0.753     0.855   0.828      0.075
+sample_clk  fast    348        0.566     0.633   0.621      0.055
 ==========  ======  =========  ========  ======  =========  =====
 
 Every skew is within the bounds of sign-off's clocks check in func mode
 (0.5 ns for core_clk, 0.508 ns for axi_clk, 0.75 ns for sample_clk), which
-passed in so-27. The register farthest from the reference at the slow
-corner is u_lane_array.u_combiner.u_comb.rdata[53] for core_clk,
-u_axi_regs.s_axi_rdata[16] for axi_clk and u_sample_fifo.write_bin[4] for
+passed in so-28. The register farthest from the reference at the slow
+corner is u_lane_array.u_combiner.u_comb.rdata[14] for core_clk,
+u_axi_regs.cmd_toggle for axi_clk and u_sample_fifo.storage[277] for
 sample_clk.
 
 5 Resets
@@ -429,7 +424,7 @@ Every input is assumed to be driven by an sg13g2_buf_4, and every output to
 carry 10 fF. In the func mode sample_rst_n is also bounded to one core
 period (8.47 ns) into the block with its hold check cut, as the sample
 FIFO's crossings are, and scan_en and test_mode are held at 0 by case
-analysis. so-27 passed its check of these budgets against the
+analysis. so-28 passed its check of these budgets against the
 specification's (sdc PASS), and its worst setup and hold paths lie inside
 the block.
 
@@ -439,7 +434,7 @@ the block.
 The block has eight scan chains, each of one clock domain. Every flop is
 scanned except the first stage of each synchronizer, and the SRAM arrays are
 not in any chain. The chains are listed in the following table (lengths from
-clean-16's own check scan-shift on the final database, pins from integ-9).
+clean-17's own check scan-shift on the final database, pins from integ-10).
 
 =====  ==========  =====  ==========  ===========  ======
 Chain  Clock       Flops  Input       Output       x (um)
@@ -461,7 +456,7 @@ forces every clock gate open and bypasses the reset synchronizers.
 Functional operation takes scan_en = 0 and test_mode = 0. The constraints
 time two modes, func and shift, so capture cycles (scan_en = 0 with
 test_mode = 1) are not timed as a mode of their own. The own check scan-shift
-on clean-16 shifted a pattern through all eight chains of the final
+on clean-17 shifted a pattern through all eight chains of the final
 database.
 
 8 SRAM test and delay pins
@@ -469,7 +464,7 @@ database.
 
 The SRAMs' BIST port is not used, and the SRAMs have no test access of their
 own at the block's pins. Their tie-offs are listed in the following table
-(run integ-9, pins over all seven macros).
+(run integ-10, pins over all seven macros).
 
 ===============================================  =====  ============  ========
 Pins                                             Level  Cell          Count
@@ -505,21 +500,22 @@ A_BIST_EN                          50.4075                Metal3  3.2 (Metal2),
 A_DOUT[63:0]                       diffusion 0.988        Metal2
 =================================  =====================  ======  =================
 
-The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-27's antenna check
+The highest ANTENNAMAXAREACAR is 70.2 on A_ADDR[5]. so-28's antenna check
 finds no net over its rule on the final database, the nets into the SRAMs
 included. The stricter antenna deck (the kit's deck without the credit for
 a diode that only a higher metal joins, read by ``make antenna-strict`` on
-the GDS with the SRAMs' own layout) was not run on clean-16, so no figure of
+the GDS with the SRAMs' own layout) was not run on clean-17, so no figure of
 it is given for this database.
 
 For the chip's own nets, every input pin ends on the gates of section 2.3
 (sg13g2_buf_1 input 0.1807 um2, sg13g2_buf_4 0.3146 um2, sg13g2_buf_16
 1.4508 um2 and sg13g2_dlygate4sd3_1 0.1092 um2 of gate area on Metal1, from
 the kit's cell LEF), and every output is driven by an sg13g2_buf_1 with
-0.7086 um2 of diffusion. The LEF view of handoff-5 carries ANTENNAMODEL on
-every input and 227 ANTENNAGATEAREA or ANTENNADIFFAREA statements on the
-signal pins, the diffusion of the diodes on scan_in[5:0] included, so a chip
-check that reads it sees the gates and drivers behind them.
+0.7086 um2 of diffusion. The LEF view of handoff-6 carries ANTENNAMODEL on
+every input and 224 ANTENNAGATEAREA or ANTENNADIFFAREA statements on the
+signal pins, the diffusion of the diodes on scan_in[0], scan_in[2] and
+scan_in[5] included, so a chip check that reads it sees the gates and
+drivers behind them.
 
 10 Estimates
 ============
@@ -530,10 +526,10 @@ estimates:
 - The sky130 reference is synthesized only and timed with ideal clocks, no
   wires and the typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 at
   every corner, because that SRAM has typical views only. Its setup slack at
-  12.5 ns in clean-16's own check sky130 is 2.085 ns (ss_100C_1v60), 2.394 ns
+  12.5 ns in clean-17's own check sky130 is 2.085 ns (ss_100C_1v60), 2.394 ns
   (tt_025C_1v80) and 2.429 ns (ff_n40C_1v95). Its packet output equalled
-  the IHP netlist's cycle for cycle on the workload (clean-16's ref-compare,
-  75 words), and all 24 bench runs passed on it (clean-16's sky130-bench).
+  the IHP netlist's cycle for cycle on the workload (clean-17's ref-compare,
+  75 words), and all 24 bench runs passed on it (clean-17's sky130-bench).
 - The IHP SRAM has slow, typical and fast views, but its fast view is
   characterized at -55 C and the cells' at -40 C. The fast corner pairs the
   two.
@@ -548,14 +544,14 @@ estimates:
 
 The hand-off views are built by ``make handoff`` from the flow's last
 database (eco_clock), one Liberty view a corner in a session of its own.
-Run handoff-5 built them from clean-16's final database with ``make views``,
+Run handoff-6 built them from clean-17's final database with ``make views``,
 and ``make views-check`` read each one back. Every read-back passed. The
 deliverables are listed below, in build/flow/views/.
 
 - bdet.gds: the block merged with the SRAMs' own layout. KLayout read it
-  back with 217 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
+  back with 216 cells and the outline (0, 0) to (2,588.16, 1,863.54) um,
   compared its 223 pins with the LEF's, and found Metal1 to Metal5 and
-  TopMetal1 obstructed. so-27's LVS found no macro that differs from its
+  TopMetal1 obstructed. so-28's LVS found no macro that differs from its
   own GDS.
 - bdet.lef: the outline of section 2.1, the 221 signal pins of section 2.2
   with their antenna values, the supply pins of section 3.1 on TopMetal1,
@@ -563,7 +559,7 @@ deliverables are listed below, in build/flow/views/.
   of it on TopMetal1 (the straps left open), nothing on TopMetal2.
 - bdet_slow.lib and bdet_fast.lib: the block's timing at the slow and fast
   corners, written from an SDC without set_driving_cell. OpenSTA read both
-  back (pkt_valid clock to output 3.315 ns slow, 1.388 ns fast). A typical
+  back (pkt_valid clock to output 2.442 ns slow, 1.051 ns fast). A typical
   view is not among the deliverables.
 - bdet.v: the gate netlist, fill cells removed.
 - bdet_slow.spef, bdet_typ.spef and bdet_fast.spef: the extraction at each

@@ -11,7 +11,7 @@ table, failed ones too. Slack figures are at the slow corner with 5% OCV and
 floorplan, macros aside. "draft" marks a script state between commits. A
 run's record, where it has one, is the .rst file of the same name in this
 folder. signoff.csv is generated: the sign-off command writes it with
-``signoff run signoff/bdet.toml --record``, here from run so-27.
+``signoff run signoff/bdet.toml --record``, here from run so-28.
 
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
 Run        Commit   Stage         LANES, cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
@@ -205,7 +205,10 @@ handoff-5  561bbe7  hand-off      8, 94,572 logic    n/a       n/a       n/a    
 fj-1       dc6ce35  clock stage   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 det-4      6f0312a  placement     8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 grt-3      6f0312a  global route  8, 94,572 logic    n/a       n/a       -0.15      n/a       n/a      n/a         route.rst
-clean-17   bf7d048  ECO rounds    8, 94,572 logic    0.11      0.00      0.01       0         0        n/a         route.rst
+clean-17   bf7d048  make signoff  8, 94,572 logic    0.09      0.00      0.03       0         0        n/a         route.rst
 clean-17b  bf7d048  route         8, 94,572 logic    -0.38     -7.3      -0.10      0         0        n/a         route.rst
 cs-1       bf7d048  clock stage   8, 94,572 logic    -0.00     -0.00     0.03       n/a       0        n/a         route.rst
+so-28      bf7d048  sign-off      8, 94,572 logic    0.09      0.00      0.03       0         0        n/a         route.rst
+integ-10   bf7d048  integration   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+handoff-6  bf7d048  hand-off      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
