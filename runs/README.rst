@@ -211,4 +211,7 @@ cs-1       bf7d048  clock stage   8, 94,572 logic    -0.00     -0.00     0.03   
 so-28      bf7d048  sign-off      8, 94,572 logic    0.09      0.00      0.03       0         0        n/a         route.rst
 integ-10   bf7d048  integration   8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
 handoff-6  bf7d048  hand-off      8, 94,572 logic    n/a       n/a       n/a        n/a       n/a      n/a         route.rst
+rep-1      bf7d048  ECO round 1   8, 94,572 logic    -0.15     -0.33     0.00       n/a       0        n/a         route.rst
+rep-2      bf7d048  clock stage   8, 94,572 logic    0.09      0.00      0.03       n/a       0        n/a         route.rst
+rep-3      bf7d048  ECO round 1   8, 94,572 logic    -0.15     -0.33     0.00       n/a       0        n/a         route.rst
 =========  =======  ============  =================  ========  ========  =========  ========  =======  ==========  ===============
